@@ -40,7 +40,11 @@ foreach macro {fakeram7_2048x39 fakeram_256x128} {
 }
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without a driving cell, because
+# write_timing_model would count its delay into every arc of the model.
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [get_ports {hyp* res*}]
 set_load 10 [get_ports {core_* ahb_* scan_* test_mode}]
 

@@ -9,7 +9,7 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth floorplan place-global place cts route FORCE
+.PHONY: synth floorplan place-global place cts route eco FORCE
 
 synth: $(FLOW_BUILD)/results/1_synth.odb
 floorplan: $(FLOW_BUILD)/rules.odb
@@ -17,6 +17,7 @@ place-global: $(FLOW_BUILD)/place_global.odb
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 
 # CONTENT STAMPS
 # A stage runs again when the hash of its inputs changes, whatever their dates.
@@ -30,6 +31,7 @@ $(FLOW_BUILD)/stamps/$(1).sha256: $(2) FORCE
 endef
 
 FLOW_COMMON := flow/setup.tcl $(FLOW_SDC)
+FLOW_CORNERS := flow/corners.tcl flow/rule_procs.tcl flow/trunk_procs.tcl $(FLOW_SDC)
 
 $(eval $(call content_stamp,synth,flow/config.mk $(FLOW_RTL) $(FLOW_SDC)))
 $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/results/1_synth.odb flow/floorplan.tcl $(wildcard flow/scan_swap.tcl) $(FLOW_COMMON)))
@@ -38,8 +40,9 @@ $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/pins.odb flow/pdn.tcl $(FLOW_COMMO
 $(eval $(call content_stamp,rules,$(FLOW_BUILD)/pdn.odb flow/rules.tcl flow/rule_procs.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,place_global,$(FLOW_BUILD)/rules.odb flow/place_global.tcl flow/rule_procs.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/place_global.odb flow/place.tcl flow/rule_procs.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl flow/rule_procs.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb flow/route.tcl flow/rule_procs.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,picture,$(FLOW_BUILD)/place.odb flow/picture.py))
 
 # SYNTHESIS

@@ -1,6 +1,7 @@
 read_db $::env(FLOW_BUILD)/cts.odb
-source flow/setup.tcl
+source flow/corners.tcl
 source flow/rule_procs.tcl
+source flow/trunk_procs.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
@@ -23,10 +24,26 @@ if {[file exists $reports/route_congestion.rpt]} {
   error "Global route left overflow, see $reports/route_congestion.rpt"
 }
 
+# REPAIR AT GLOBAL ROUTE
+# Wire estimates from the global routes replace the placement estimates.
+# Setup is repaired at the slow corner and hold at the fast one, and the
+# changed nets are routed again.
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-puts "At global route:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_corner_slack "At global route, before repair"
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+pad_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+if {[file exists $reports/route_congestion.rpt]} {
+  error "Incremental global route left overflow, see $reports/route_congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_corner_slack "At global route, after repair"
+
+write_db $::env(FLOW_BUILD)/route_global.odb
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to repair.
@@ -56,13 +73,11 @@ write_db $::env(FLOW_BUILD)/route.odb
 # router's patches. The extracted values reach the timer only through a SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/route.spef
-read_spef $::env(FLOW_BUILD)/route.spef
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+read_spef -corner slow $::env(FLOW_BUILD)/route.spef
+read_spef -corner fast $::env(FLOW_BUILD)/route.spef
+report_corner_slack "Routed, extracted"
 report_clock_skew -setup -digits 1
-report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout cap slew} -digits 1 \
   > $reports/route_paths.txt
-report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout cap slew} -digits 1 \
   > $reports/route_hold_paths.txt

@@ -1,10 +1,13 @@
 include = "signoff/lmla.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
