@@ -1,17 +1,5 @@
 set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set failures 0
-
-proc report_check {name passed detail} {
-  global failures
-  puts [format "%-4s  %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
-    incr failures
-  }
-}
-
-proc microns {block value} {
-  expr {double($value) / [$block getDbUnitsPerMicron]}
-}
+source scripts/check_procs.tcl
 
 # Routing level of a layer, by name.
 proc layer_level {tech name} {
@@ -29,7 +17,6 @@ set placed_db [odb::dbDatabase_create]
 odb::read_db $placed_db $flow_build/place_global.odb
 set block [[$placed_db getChip] getBlock]
 set tech [$placed_db getTech]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "Floorplan check of $flow_build/place_global.odb"
 
@@ -189,66 +176,8 @@ report_check orientation [expr {[dict size $bands] == 4 && [llength $banks] == 4
   [format "%d bands of range-minimum macros, %d banks%s" [dict size $bands] [llength $banks] \
     [expr {$wrong eq {} ? "" : ", [llength $wrong] faults, first: [lindex $wrong 0]"}]]
 
-# PIN SIDES
-set west_pins {}
-set misplaced {}
-set signal_ports 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  incr signal_ports
-  set name [$bterm getName]
-  set bpins [$bterm getBPins]
-  if {$bpins eq {}} {
-    lappend misplaced "$name has no pin"
-    continue
-  }
-  set box [[lindex $bpins 0] getBBox]
-  if {[$box xMin] == [$die xMin]} {
-    set side west
-  } elseif {[$box yMax] == [$die yMax]} {
-    set side north
-  } else {
-    set side other
-  }
-  set expected [expr {[regexp {^(hyp|res)\d_} $name] ? "west" : "north"}]
-  if {$side ne $expected} {
-    lappend misplaced "$name on the $side edge"
-  }
-  if {$side eq "west"} {
-    lappend west_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $name]
-  }
-}
-report_check pin-sides [expr {$misplaced eq {}}] \
-  [format "%d signal ports, %d on the west edge, %d misplaced%s" $signal_ports [llength $west_pins] \
-    [llength $misplaced] [expr {$misplaced eq {} ? "" : ", first: [lindex $misplaced 0]"}]]
-
-# WEST PIN ORDER
-# North to south: lane 0 to 3, each with hypL_data bit 0 to 95, hypL_valid,
-# hypL_ready, resL_data bit 0 to 63, resL_valid, resL_ready.
-set expected_order {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  for {set bit 0} {$bit < 96} {incr bit} {
-    lappend expected_order "hyp${lane}_data\[$bit\]"
-  }
-  lappend expected_order hyp${lane}_valid hyp${lane}_ready
-  for {set bit 0} {$bit < 64} {incr bit} {
-    lappend expected_order "res${lane}_data\[$bit\]"
-  }
-  lappend expected_order res${lane}_valid res${lane}_ready
-}
-set actual_order [lmap entry [lsort -integer -decreasing -index 0 $west_pins] {lindex $entry 1}]
-set first_difference -1
-for {set index 0} {$index < [llength $expected_order]} {incr index} {
-  if {[lindex $actual_order $index] ne [lindex $expected_order $index]} {
-    set first_difference $index
-    break
-  }
-}
-report_check pin-order [expr {$first_difference < 0 && [llength $actual_order] == [llength $expected_order]}] \
-  [expr {$first_difference < 0 ? "[llength $actual_order] lane pins in order" : \
-    "position $first_difference from the north holds [lindex $actual_order $first_difference], expected [lindex $expected_order $first_difference]"}]
+# PIN SIDES AND WEST PIN ORDER
+check_pin_order [check_pin_sides $block]
 
 # SCAN CHAINS
 # Each chain is traced back from scan_out through buffers, inverters and
