@@ -62,7 +62,24 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from core_clk to ahb_hclk and back"
 
+[[allow]]
+what = "constant_output"
+names = ["res0_data[26]", "res0_data[27]", "res0_data[28]", "res0_data[29]", "res0_data[30]", "res0_data[31]", "res0_data[32]", "res0_data[33]", "res1_data[26]", "res1_data[27]", "res1_data[28]", "res1_data[29]", "res1_data[30]", "res1_data[31]", "res1_data[32]", "res1_data[33]", "res2_data[26]", "res2_data[27]", "res2_data[28]", "res2_data[29]", "res2_data[30]", "res2_data[31]", "res2_data[32]", "res2_data[33]", "res3_data[26]", "res3_data[27]", "res3_data[28]", "res3_data[29]", "res3_data[30]", "res3_data[31]", "res3_data[32]", "res3_data[33]"]
+reason = "bits 33:26 of the result word are defined as zero (doc/interface.rst, result word)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only htrans[1] is read: NONSEQ and SEQ start a transfer alike, and IDLE and BUSY both get a zero-wait OKAY"
+
 # CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["ahb_hresetn"]
+to = ["u_ahb_slave.*"]
+modes = ["func"]
+reason = "the AHB system releases ahb_hresetn on an ahb_hclk edge; the slave's address-phase and response registers take it as a synchronous reset, and the SDC times it as an AHB input (1250 ps input delay)"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ahb_hresetn"]
