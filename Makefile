@@ -9,7 +9,9 @@ all: place
 
 include model/model.mk
 include flow/flow.mk
-FINAL_INPUT := $(FLOW_BUILD)/eco.odb
+# The ECO stage (make eco) is not in the chain yet: its detailed route on the
+# whole die converged too slowly to serve (runs/r2_first_full_pass.rst).
+FINAL_INPUT := $(FLOW_BUILD)/route.odb
 include flow/final.mk
 include flow/views.mk
 include sim/reset_x.mk

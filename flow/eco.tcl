@@ -6,6 +6,24 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
+# NET NAMES
+# A net that shares its name with an instance can't be written as Verilog.
+# insert_buffer gives both the same numbered name when their base names are
+# equal, as the clock stage asked for, so such nets take a suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -29,6 +47,7 @@ report_corner_slack "Routed database, extracted"
 # are legalized, so that only their neighbourhood changes. The nets of every
 # cell that was added, resized or moved lose their wires and are routed again.
 set before [cell_state]
+global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 set after [cell_state]
@@ -69,7 +88,6 @@ if {$changed ne {}} {
   }
   puts "Nets routed again: [dict size $touched]"
 
-  global_route -start_incremental
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

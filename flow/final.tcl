@@ -8,6 +8,24 @@ read_db $input
 set_thread_count $::env(FLOW_THREADS)
 
 set block [ord::get_db_block]
+
+# NET NAMES
+# A net that shares its name with an instance can't be written as Verilog.
+# insert_buffer gives both the same numbered name when their base names are
+# equal, as the clock stage asked for, so such nets take a suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
 set reports $flow_build/reports
 file mkdir $reports
 
