@@ -101,7 +101,7 @@ The plan was read by reviewers who had only the requirements and the plan, and w
      - Clocking the SRAMs late, as the plan said, makes their 50 ps hold time worse, not better.
      - serious
      - The SRAM clocks are advanced by the hold shortfall at the fast corner, and the advance is taken from the address paths of cycles 2 and 5.
-     - not built yet: clock tree stage and fast-corner hold at sign-off
+     - flow/cts.tcl hangs each SRAM clock on the trunk and delays it to the launch mean less 20 ps; in R2, 19 macros land between 9.8 ps early and 21.6 ps late against that target and bank 3 lands 45.7 ps late. Sign-off's fast-corner hold misses 16 endpoints by at most 7.2 ps, among them bank 1's write data (runs/r2_first_full_pass.rst).
    * - M1
      - The Murphi models found no error in the plan's rules. Breaking them showed that the oldest word waits at most LANES - 1 cycles under the rotating priority, and that the window credit must be returned at the grant, not when the word enters the window.
      - none

@@ -57,6 +57,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0 router violations; DRC deck not run
      - 65,026
      - 85,624
+   * - R2
+     - 5f2ffe0 (synthesis to route at 1e95974 stages, final at 5f2ffe0)
+     - fill and GDS, full sign-off run
+     - +23.0 (sign-off, SS)
+     - 0
+     - -10.4 SS (6 endpoints), -7.2 FF (16)
+     - 0
+     - 0 router violations; DRC deck passed on a sample of 184 of 920 windows; LVS passed
+     - 72,729 placed
+     - 85,747
 
 Records:
 
@@ -64,3 +74,5 @@ Records:
 - t2_t3_scan_enable.rst: the scan-enable buffer chain and the trial placement that met the target
 - b1_bench.rst: bench bring-up on the RTL and the first mutation result
 - r1_cts_route.rst: the first clock tree and detailed route
+- c1_own_checks.rst: the project's own checks, first runs and the bad inputs that fail them
+- r2_first_full_pass.rst: scripted clock trunks, routing, the stopped ECO, fill, GDS and the first full sign-off run
