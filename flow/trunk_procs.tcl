@@ -16,7 +16,7 @@ proc trunk_nets {} {
 
 # A clock gate is told by its clock input: a clock pin of a sequential cell
 # that clocks no register of its own. The leaf buffer of a clock without
-# gates (*_trunk_ungated) ends the trunk in the same way.
+# gates (*_trunk_ungated, with the number that insert_buffer appends) ends the trunk in the same way.
 proc trunk_below {net} {
   set found {}
   set feeds_gate 0
@@ -30,7 +30,7 @@ proc trunk_below {net} {
     if {$cell eq "" || [$master isBlock]} {
       continue
     }
-    if {[string match *_trunk_ungated [$inst getName]]} {
+    if {[regexp {_trunk_ungated\d*$} [$inst getName]]} {
       set feeds_gate 1
     } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       foreach output [$inst getITerms] {

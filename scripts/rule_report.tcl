@@ -101,7 +101,7 @@ foreach clock [all_clocks] {
     incr gates [llength $ends]
     dict for {net entry} $nets {
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match *_trunk_ungated [[$iterm getInst] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {_trunk_ungated\d*$} [[$iterm getInst] getName]]} {
           lappend ends $iterm
           incr leaves
         }
