@@ -6,24 +6,6 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# NET NAMES
-# A net that shares its name with an instance can't be written as Verilog.
-# insert_buffer gives both the same numbered name when their base names are
-# equal, as the clock stage asked for, so such nets take a suffix here.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set suffix 0
-    while {[$block findNet ${name}_net$suffix] ne "NULL"} {
-      incr suffix
-    }
-    $net rename ${name}_net$suffix
-    incr renamed
-  }
-}
-puts "Nets renamed apart from instances: $renamed"
-
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
