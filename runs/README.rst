@@ -68,6 +68,8 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 72,729 placed
      - 85,747
 
+runs/signoff.csv holds the main figures of the last full sign-off run. It is written by ``signoff run signoff/lmla.toml --record`` and compared by the check ``record`` in later runs.
+
 Records:
 
 - t1_first_synthesis.rst: cell count at 64 bins, the choice of 32 bins, and the test_mode bypass

@@ -103,7 +103,7 @@ Sign-off
    PASS  drc          3 of 3 items passed
          note: the deck ran on 184 of the die's 920 windows; --seed draws others
 
-The shift mode has the same hold and slew misses. Both misses are in signoff/pending. They need the ECO round that this pass could not finish.
+The shift mode has the same hold and slew misses. Both misses are in signoff/pending. They need the ECO round that this pass could not finish. A second full run with those rows in place and ``--record`` (which wrote runs/signoff.csv) gave the same figures and ``SIGNOFF OPEN lmla (not signed off): 26 passed; open: slack, electrical``.
 
 .. list-table:: Sign-off figures (this run)
    :header-rows: 1

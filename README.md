@@ -10,7 +10,7 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Not signed off. The first full pass R2 went from synthesis to GDS, and `signoff run` judged it in both modes at the slow, typical and fast corners: SIGNOFF FAIL with 26 checks passed. Hold misses by at most 10.4 ps on 22 endpoints and 13 pins exceed the slew limit. Both are listed in signoff/pending, because the ECO stage that should clear them did not converge within the pass (runs/r2_first_full_pass.rst). The project's own rule report fails on 44 um of one trunk net on M5. The other own checks pass.
+Not signed off. The first full pass R2 went from synthesis to GDS, and `signoff run` judged it in both modes at the slow, typical and fast corners. With the misses listed in signoff/pending, the verdict is SIGNOFF OPEN: 26 checks passed, slack and electrical open. Hold misses by at most 10.4 ps on 22 endpoints and 13 pins exceed the slew limit. Both are listed in signoff/pending, because the ECO stage that should clear them did not converge within the pass (runs/r2_first_full_pass.rst). The project's own rule report fails on 44 um of one trunk net on M5. The other own checks pass.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
