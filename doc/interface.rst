@@ -61,6 +61,8 @@ Lane L (0 to 3) has a hypothesis link and a result link. A word is transferred a
      - in
      - the search core takes the result at the next edge if valid is high
 
+While a lane holds no word, ``resL_data`` keeps its last value. Only a core reset or an access to the range-minimum table window, which reaches every lane, can change it then.
+
 .. list-table:: Hypothesis word
    :header-rows: 1
 

@@ -78,3 +78,4 @@ Records:
 - r1_cts_route.rst: the first clock tree and detailed route
 - c1_own_checks.rst: the project's own checks, first runs and the bad inputs that fail them
 - r2_first_full_pass.rst: scripted clock trunks, routing, the stopped ECO, fill, GDS and the first full sign-off run
+- b2_mutants.rst: bench tests for the mutation survivors of R2, and why three of them change no output
