@@ -1,4 +1,7 @@
 # SHIFT CLOCKS
+# Both clock pins are driven from one 100 MHz tester source, so the two clocks
+# share their edges and every path between them is timed like a path inside
+# one domain.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -64,18 +67,24 @@ set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # CORE RESET
-# core_rst_n still reaches the asynchronous pins of the reset synchronizers,
-# which are outside the chains. It keeps a bound of one shift period instead of
-# recovery and removal checks.
+# core_rst_n is held high in shift, but it still reaches the asynchronous pins
+# of the reset synchronizers, which are outside the chains. It keeps a bound of
+# one shift period instead of recovery and removal checks.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # CLOCK CROSSINGS
-# The crossings keep a bound here too, of one shift period. The only scan paths
-# between the clocks run through lockup latches, which pass each bit half a
-# period after its launching edge, so they need no hold check. The other
-# crossings carry no scan data.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
-set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+# The configuration registers take the AHB request on their D pins, which
+# scan_en deselects in shift (SDFHx1 loads SI alone while SE is high). OpenSTA
+# still checks hold on D through the cell's unconditioned arc, and the core_clk
+# tree reaches its registers 130 to 200 ps after the ahb_hclk tree.
+set_false_path -hold -from [get_clocks ahb_hclk] -to [get_pins u_config.*/D]
+
+# The first stage of the request synchronizer is outside the chains, and it
+# feeds only the second stage, whose D pin scan_en deselects in shift.
+set_false_path -hold -from [get_clocks ahb_hclk] -to [get_pins u_bridge.u_req_sync.meta_q*/D]
+
+# ahb_hresetn is held high in shift. The core domain sees it only through its
+# reset synchronizer, whose outputs test_mode holds inactive, so the removal
+# check there is cut and the recovery check stays.
+set_false_path -hold -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
