@@ -37,6 +37,19 @@ set_dont_use $::env(FLOW_DONT_USE)
 # PARASITICS
 source $platform_dir/setRC.tcl
 
+# The technology LEF gives the cut layers no resistance, so extraction takes
+# the platform's via values (kilohms there, ohms in the database).
+proc set_via_resistance {} {
+  global platform_dir
+  set rc [open $platform_dir/setRC.tcl]
+  while {[gets $rc line] >= 0} {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $rc
+}
+
 # DERATES AND CONSTRAINTS
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

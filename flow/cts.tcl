@@ -239,16 +239,18 @@ foreach inst [$block getInsts] {
     lappend root_nets [driver_net $inst]
   }
 }
-set trunk_taps {}
-foreach net [trunk_nets] {
-  if {$net in $root_nets} {
-    continue
-  }
+proc tap_entry {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [inst_centre [$iterm getInst]] x y
-      lappend trunk_taps [list $net [pin_arrival [iterm_pin $iterm]] $x $y]
+      return [list $net [pin_arrival [iterm_pin $iterm]] $x $y]
     }
+  }
+}
+set trunk_taps {}
+foreach net [trunk_below [[$block findBTerm core_clk] getNet]] {
+  if {$net ni $root_nets && [$net getBTerms] eq {}} {
+    lappend trunk_taps [tap_entry $net]
   }
 }
 
@@ -303,7 +305,7 @@ foreach entry $hung {
   lassign [inst_centre [net_driver [$block findNet $tap]]] tap_x tap_y
   set branch_cell [expr {abs($tap_x - $x) + abs($tap_y - $y) > 60.0 ? $trunk_root : $trunk_leaf}]
   insert_buffer -buffer_cell $branch_cell -load_pins [get_pins $name/clk] -location [list [expr {$tap_x + 2.0}] $tap_y] \
-    -buffer_name sram_clock -net_name sram_clock
+    -buffer_name sram_clock -net_name sram_clock_net
 }
 estimate_parasitics -placement
 
@@ -356,7 +358,7 @@ foreach clock_port [dict keys $means] {
       set stages [expr {max(1, int($gap / $balance_step))}]
       for {set stage 0} {$stage < $stages} {incr stage} {
         insert_buffer -buffer_cell $delay_cell -load_pins $input -location [list [expr {$x - 3.0}] $y] \
-          -buffer_name clock_balance -net_name clock_balance
+          -buffer_name clock_balance -net_name clock_balance_net
         incr delays
       }
       incr early
@@ -374,32 +376,181 @@ group_report $groups $group_pins
 # SRAM CLOCK DELAYS
 # Macros still early take delay buffers beside their clock pins. Targets are
 # taken again each round, since the branches load the trunk.
-set pending $hung
-for {set round 1} {$round <= 8 && $pending ne {}} {incr round} {
-  set short {}
-  foreach entry $pending {
-    lassign $entry name launch x y
-    set gap [expr {[sram_target $launch] - [pin_arrival [get_pins $name/clk]]}]
-    if {$gap < $balance_step / 2} {
-      continue
+proc delay_srams {entries} {
+  global delay_cell balance_step
+  set pending $entries
+  for {set round 1} {$round <= 8 && $pending ne {}} {incr round} {
+    set short {}
+    foreach entry $pending {
+      lassign $entry name launch x y
+      set gap [expr {[sram_target $launch] - [pin_arrival [get_pins $name/clk]]}]
+      if {$gap < $balance_step / 2} {
+        continue
+      }
+      set stages [expr {max(1, int($gap / $balance_step))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/clk] -location [list $x $y] \
+          -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+      }
+      lappend short $entry
     }
-    set stages [expr {max(1, int($gap / $balance_step))}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/clk] -location [list $x $y] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
-    }
-    lappend short $entry
+    puts "SRAM clock round $round: [llength $short] macros delayed"
+    set pending $short
+    estimate_parasitics -placement
   }
-  puts "SRAM clock round $round: [llength $short] macros delayed"
-  set pending $short
-  estimate_parasitics -placement
+}
+delay_srams $hung
+
+# Clock cells between a macro and its tap, nearest the macro first.
+proc sram_clock_chain {name} {
+  set chain {}
+  set inst [net_driver [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name/clk]]]]]
+  while {[string match sram_clock* [$inst getName]]} {
+    lappend chain $inst
+    if {![regexp {^sram_clock_(delay|repeater)} [$inst getName]]} {
+      break
+    }
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  return $chain
 }
 
-puts "SRAM clock arrivals against target (slow corner, ps):"
+proc delay_stages {chain} {
+  set stages {}
+  foreach inst $chain {
+    if {[string match sram_clock_delay* [$inst getName]]} {
+      lappend stages $inst
+    }
+  }
+  return $stages
+}
+
+# LATE SRAM BRANCHES
+# A long branch can arrive later than the tap estimate allowed: the pin load
+# at the end of 180 um of wire made the branches of banks 2 and 3 in R2 and
+# R3 take about 1 ps/um. A late macro first takes a repeater beside its pin.
+# If it is still late, its branch buffer moves to the tap that the measured
+# delay per micron allows, the root and hub nets included, and the macro is
+# delayed again from there.
+proc late_srams {entries} {
+  global balance_step
+  set late {}
+  foreach entry $entries {
+    lassign $entry name launch
+    set chain [sram_clock_chain $name]
+    if {[pin_arrival [get_pins $name/clk]] - [sram_target $launch] >= $balance_step / 2 && [delay_stages $chain] eq {}} {
+      lappend late $entry
+    }
+  }
+  return $late
+}
+foreach entry [late_srams $hung] {
+  lassign $entry name launch x y
+  set late [expr {[pin_arrival [get_pins $name/clk]] - [sram_target $launch]}]
+  insert_buffer -buffer_cell $trunk_leaf -load_pins [get_pins $name/clk] -location [list $x $y] \
+    -buffer_name sram_clock_repeater -net_name sram_clock_repeater_net
+  puts [format "  %s: %.1f ps late, repeater beside the pin" $name $late]
+}
+estimate_parasitics -placement
+
+set all_taps $trunk_taps
+foreach net $root_nets {
+  if {[string match core_clk_* [[net_driver $net] getName]]} {
+    lappend all_taps [tap_entry $net]
+  }
+}
+set moved {}
+foreach entry [late_srams $hung] {
+  lassign $entry name launch x y tap length
+  set arrival [pin_arrival [get_pins $name/clk]]
+  set target [sram_target $launch]
+  set branch [lindex [sram_clock_chain $name] end]
+  set tap_arrival [pin_arrival [clock_input $branch]]
+  set per_micron [expr {($arrival - $tap_arrival) / max($length, 20.0)}]
+  set best ""
+  foreach candidate [lsort -real -index 1 $all_taps] {
+    lassign $candidate net tap_arrival tap_x tap_y
+    set candidate_length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set predicted [expr {$tap_arrival + $per_micron * max($candidate_length, 20.0)}]
+    if {$predicted > $target - 5.0} {
+      continue
+    }
+    if {$best eq "" || $candidate_length < $best_length} {
+      set best $candidate
+      set best_length $candidate_length
+    }
+  }
+  if {$best eq ""} {
+    puts "  $name: [format %.1f [expr {$arrival - $target}]] ps late, no earlier tap"
+    continue
+  }
+  lassign $best net tap_arrival tap_x tap_y
+  set input [$branch findITerm A]
+  $input disconnect
+  $input connect $net
+  $branch setLocation [expr {round(($tap_x + 2.0) * $dbu)}] [expr {round($tap_y * $dbu)}]
+  puts [format "  %s: %.1f ps late, branch moved from %s to %s (%.0f um, %.2f ps/um)" $name \
+    [expr {$arrival - $target}] $tap [$net getName] $best_length $per_micron]
+  lappend moved [list $name $launch $x $y [$net getName] $best_length]
+}
+puts "Late SRAM branches moved: [llength $moved]"
+estimate_parasitics -placement
+delay_srams $hung
+if {$moved ne {}} {
+  set hung [lmap entry $hung {
+    set name [lindex $entry 0]
+    foreach entry_moved $moved {
+      if {[lindex $entry_moved 0] eq $name} {
+        set entry $entry_moved
+      }
+    }
+    set entry
+  }]
+}
+
+# SRAM CLOCK ADVANCE
+# The advance of each macro is its fast-corner hold shortfall as measured
+# now, before hold repair, at its data inputs. It is taken by removing delay
+# stages, and only within the setup room of the same inputs at the slow
+# corner less a reserve for routing. Address and write paths of cycles 2 and
+# 5 are the ones that pay.
+set setup_reserve 30.0
+proc sram_input_slack {name} {
+  set hold 1e9
+  set setup 1e9
+  foreach pin [get_pins $name/* -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+set removed 0
+foreach entry $hung {
+  lassign $entry name launch
+  lassign [sram_input_slack $name] hold setup
+  set chain [delay_stages [sram_clock_chain $name]]
+  set room [expr {min(5.0 - $hold, $setup - $setup_reserve)}]
+  set stages [expr {min([llength $chain], int($room / $balance_step))}]
+  if {$hold >= 0.0 || $stages < 1} {
+    continue
+  }
+  set names [lmap inst [lrange $chain 0 [expr {$stages - 1}]] {$inst getName}]
+  remove_buffers {*}$names
+  incr removed $stages
+}
+estimate_parasitics -placement
+puts "SRAM delay stages removed for hold: $removed"
+
+puts "SRAM clocks (slow-corner arrival and target; hold at the fast corner and setup at the slow one, at the data inputs, before hold repair; ps):"
 foreach entry $hung {
   lassign $entry name launch x y tap length
-  puts [format "  %-64s %6.1f  target %6.1f  launch mean %6.1f (%d registers)  tap %s at %.0f um" $name \
-    [pin_arrival [get_pins $name/clk]] [sram_target $launch] [mean_arrival $launch] [llength $launch] $tap $length]
+  lassign [sram_input_slack $name] hold setup
+  puts [format "  %-64s %6.1f  target %6.1f  launch mean %6.1f (%d registers)  advance %5.1f  hold %6.1f  setup %6.1f  tap %s at %.0f um" \
+    $name [pin_arrival [get_pins $name/clk]] [sram_target $launch] [mean_arrival $launch] [llength $launch] \
+    [expr {[mean_arrival $launch] - [pin_arrival [get_pins $name/clk]]}] $hold $setup $tap $length]
 }
 
 # TRUNK LAYERS
@@ -416,6 +567,11 @@ estimate_parasitics -placement
 write_db $::env(FLOW_BUILD)/cts_tree.odb
 report_corner_slack "Before repair"
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/cts_tree_hold_paths.txt
+
+# Placement-stage repair left nets whose routed slew broke the limit (170 um
+# behind an INVx1 from test_mode, 100 um out of the range-minimum column).
+# They are repaired again here with margins for the routed detour.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 

@@ -9,13 +9,14 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth floorplan place-global place cts route eco FORCE
+.PHONY: synth floorplan place-global place cts route-global route eco FORCE
 
 synth: $(FLOW_BUILD)/results/1_synth.odb
 floorplan: $(FLOW_BUILD)/rules.odb
 place-global: $(FLOW_BUILD)/place_global.odb
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
+route-global: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 
@@ -41,8 +42,10 @@ $(eval $(call content_stamp,rules,$(FLOW_BUILD)/pdn.odb flow/rules.tcl flow/rule
 $(eval $(call content_stamp,place_global,$(FLOW_BUILD)/rules.odb flow/place_global.tcl flow/rule_procs.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/place_global.odb flow/place.tcl flow/rule_procs.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,route_global,$(FLOW_BUILD)/cts.odb flow/route_global.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/route_global.odb flow/route.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,eco_repair,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/eco_placed.odb $(FLOW_BUILD)/eco_nets.txt flow/eco_route.py flow/eco_timing.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,picture,$(FLOW_BUILD)/place.odb flow/picture.py))
 
 # SYNTHESIS
@@ -77,6 +80,24 @@ FLOW_OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLO
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/stamps/%.sha256
 	$(call FLOW_OPENROAD,$*)
+
+$(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb ;
+
+# ECO
+# Repair on the routed database (flow/eco.tcl), then a detailed route of the
+# touched nets alone (flow/eco_route.py), then extraction and timing.
+$(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/stamps/eco_repair.sha256
+	$(call FLOW_OPENROAD,eco)
+
+$(FLOW_BUILD)/eco_nets.txt: $(FLOW_BUILD)/eco_placed.odb ;
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+	  env time -f "eco_route: %e s, peak %M kB" \
+	  openroad -python -exit -threads $(FLOW_THREADS) flow/eco_route.py \
+	  > $(FLOW_BUILD)/eco_route.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_route.log; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/eco_route.log
+	$(call FLOW_OPENROAD,eco_timing)
 
 # LAYOUT PICTURE
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/picture.sha256

@@ -71,3 +71,26 @@ proc apply_trunk_layers {} {
   set_routing_layers -clock M6-M7
   return $trunks
 }
+
+# Trunk nets whose global route runs below M6: more lower-layer guides than
+# the pin stacks that reach the net's pins.
+proc report_trunk_guides {} {
+  set low {}
+  foreach net [trunk_nets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set guides 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] == 5} {
+        incr guides
+      }
+    }
+    if {$guides > $pins} {
+      lappend low "[$net getName] ($guides M5 guides, $pins pins)"
+    }
+  }
+  puts "Trunk nets routed below M6: [llength $low]"
+  foreach entry $low {
+    puts "  $entry"
+  }
+  return $low
+}
