@@ -9,9 +9,7 @@ all: place
 
 include model/model.mk
 include flow/flow.mk
-# The ECO stage (make eco) is not in the chain yet: its detailed route on the
-# whole die converged too slowly to serve (runs/r2_first_full_pass.rst).
-FINAL_INPUT := $(FLOW_BUILD)/route.odb
+FINAL_INPUT := $(FLOW_BUILD)/eco.odb
 include flow/final.mk
 include flow/views.mk
 include sim/reset_x.mk
@@ -61,6 +59,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-manifest || status=1; \
 	exit $$status
 
 clean:

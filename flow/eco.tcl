@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/rule_procs.tcl
 source flow/trunk_procs.tcl
 set reports $::env(FLOW_BUILD)/reports
+file delete $reports/eco_congestion.rpt
 file mkdir $reports
 set block [ord::get_db_block]
 
@@ -25,13 +26,16 @@ proc cell_state {} {
 report_corner_slack "Routed database, extracted"
 
 # REPAIR
-# The cells present before the round are locked while new and resized ones
-# are legalized, so that only their neighbourhood changes. The nets of every
-# cell that was added, resized or moved lose their wires and are routed again.
+# The parasitics are the routing stage's extraction, with the same via
+# resistance as sign-off's. The cells present before the round are locked
+# while new and resized ones are legalized, so that only their neighbourhood
+# changes. The nets of every cell that was added, resized or moved lose their
+# wires, and flow/eco_route.py routes them in place.
 set before [cell_state]
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 set after [cell_state]
 
 set changed {}
@@ -42,6 +46,8 @@ foreach name [dict keys $after] {
 }
 puts "Repair added or resized [llength $changed] cells"
 
+set touched {}
+set locked {}
 if {$changed ne {}} {
   foreach inst [$block getInsts] {
     if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
@@ -57,7 +63,6 @@ if {$changed ne {}} {
   check_placement -verbose
 
   set moved [cell_state]
-  set touched {}
   foreach name [dict keys $moved] {
     if {![dict exists $before $name] || [dict get $before $name] ne [dict get $moved $name]} {
       foreach iterm [[$block findInst $name] getITerms] {
@@ -76,32 +81,16 @@ if {$changed ne {}} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  if {[file exists $reports/eco_congestion.rpt]} {
-    error "ECO global route left overflow, see $reports/eco_congestion.rpt"
-  }
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-
-  set violations 0
-  if {[file exists $reports/eco_drc.rpt]} {
-    set drc [open $reports/eco_drc.rpt]
-    while {[gets $drc line] >= 0} {
-      if {[string match "violation type*" $line]} {
-        incr violations
-      }
-    }
-    close $drc
-  }
-  puts "ECO detailed route violations: $violations"
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+if {[file exists $reports/eco_congestion.rpt]} {
+  error "ECO global route left overflow, see $reports/eco_congestion.rpt"
 }
 
-write_db $::env(FLOW_BUILD)/eco.odb
-
-# TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/eco.spef
-read_spef -corner slow $::env(FLOW_BUILD)/eco.spef
-read_spef -corner fast $::env(FLOW_BUILD)/eco.spef
-report_corner_slack "After the ECO, extracted"
-report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/eco_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/eco_hold_paths.txt
+# The routing stage (flow/eco_route.py) takes the touched nets from this list.
+set list [open $::env(FLOW_BUILD)/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $list $name
+}
+close $list
+write_db $::env(FLOW_BUILD)/eco_placed.odb
