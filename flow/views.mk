@@ -3,7 +3,7 @@ VIEWS_ODB ?= $(FLOW_BUILD)/final.odb
 VIEWS_SPEF ?= $(FLOW_BUILD)/final.spef
 VIEWS_CORNERS := slow typical fast
 
-.PHONY: views views-lef views-lib views-netlist views-spef views-sdc check-views
+.PHONY: views views-lef views-lib views-netlist views-spef views-sdc views-manifest check-views
 
 views: views-lef views-lib views-netlist views-spef views-sdc
 
@@ -57,6 +57,18 @@ $(VIEWS_DIR)/lmla_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 	@echo "$(@F): $$(( $$(stat -c %s $@) / 1024 )) kB, copied from $<"
+
+# MANIFEST
+# The GDS and the rule report are listed but are no prerequisites, so that
+# the manifest never starts the flow or the checks. The generator fails on a
+# missing view. ASAP7 has one extraction rule set, so there is one SPEF.
+VIEWS_MANIFEST ?= $(VIEWS_DIR)/manifest.txt
+VIEWS_HANDOFF = $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/lmla.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/lmla_%.lib) \
+  $(VIEWS_DIR)/lmla.v $(VIEWS_DIR)/lmla.spef $(VIEWS_DIR)/lmla_func.sdc $(VIEWS_DIR)/lmla_shift.sdc \
+  $(VIEWS_DIR)/rule_report.txt runs/README.rst runs/signoff.csv
+
+views-manifest: views
+	scripts/views_manifest --out $(VIEWS_MANIFEST) $(VIEWS_HANDOFF)
 
 # CHECK
 check-views: views

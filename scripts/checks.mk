@@ -10,8 +10,12 @@ CHECK_OPENROAD = FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) FLOORPLAN_ODB=$
 
 .PHONY: rule-report check-final port-skew
 
+# The rule report is a hand-off view as well, so it is kept in the views.
+RULE_REPORT ?= $(FLOW_BUILD)/views/rule_report.txt
+
 rule-report:
-	$(CHECK_OPENROAD) scripts/rule_report.tcl
+	@mkdir -p $(dir $(RULE_REPORT))
+	@$(CHECK_OPENROAD) scripts/rule_report.tcl > $(RULE_REPORT) 2>&1; status=$$?; cat $(RULE_REPORT); exit $$status
 
 check-final:
 	$(CHECK_OPENROAD) scripts/check_final.tcl
