@@ -33,7 +33,14 @@ report_corner_slack "Routed database, extracted"
 # wires, and flow/eco_route.py routes them in place.
 set before [cell_state]
 global_route -start_incremental
+
+# test_mode is held low by case analysis, and repair_design leaves constant
+# nets alone, but sign-off still judges their slew (the inverter of test_mode
+# drives 8 loads over 170 um, 583 ps after the route). The case is lifted for
+# the electrical repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 8
 set after [cell_state]
@@ -48,6 +55,7 @@ puts "Repair added or resized [llength $changed] cells"
 
 set touched {}
 set locked {}
+set placed {}
 if {$changed ne {}} {
   foreach inst [$block getInsts] {
     if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
@@ -65,6 +73,7 @@ if {$changed ne {}} {
   set moved [cell_state]
   foreach name [dict keys $moved] {
     if {![dict exists $before $name] || [dict get $before $name] ne [dict get $moved $name]} {
+      lappend placed $name
       foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -87,9 +96,15 @@ if {[file exists $reports/eco_congestion.rpt]} {
   error "ECO global route left overflow, see $reports/eco_congestion.rpt"
 }
 
-# The routing stage (flow/eco_route.py) takes the touched nets from this list.
+# The routing stage (flow/eco_route.py) takes the touched nets and the
+# placed cells from these lists.
 set list [open $::env(FLOW_BUILD)/eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
+  puts $list $name
+}
+close $list
+set list [open $::env(FLOW_BUILD)/eco_cells.txt w]
+foreach name [lsort $placed] {
   puts $list $name
 }
 close $list

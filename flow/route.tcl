@@ -14,6 +14,10 @@ apply_trunk_layers
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to repair.
 
 # DETAILED ROUTE
+lift_trunk_guides
+if {[report_trunk_guides] ne {}} {
+  error "Trunk nets are still guided below M6"
+}
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -verbose 1

@@ -72,20 +72,34 @@ proc apply_trunk_layers {} {
   return $trunks
 }
 
-# Trunk nets whose global route runs below M6: more lower-layer guides than
-# the pin stacks that reach the net's pins.
+# A guide that runs along its layer over two grid cells or more, as against
+# the one-cell guides of a via stack. Returns 1 for vertical, 0 for
+# horizontal, or {} for no run.
+proc guide_run {guide} {
+  if {[$guide getViaLayer] ne [$guide getLayer]} {
+    return {}
+  }
+  set box [$guide getBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  if {max($width, $height) < 2 * min($width, $height)} {
+    return {}
+  }
+  return [expr {$height > $width}]
+}
+
+# Trunk nets whose global route runs on M5 or below.
 proc report_trunk_guides {} {
   set low {}
   foreach net [trunk_nets] {
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    set guides 0
+    set runs 0
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] == 5} {
-        incr guides
+      if {[[$guide getLayer] getRoutingLevel] <= 5 && [guide_run $guide] ne {}} {
+        incr runs
       }
     }
-    if {$guides > $pins} {
-      lappend low "[$net getName] ($guides M5 guides, $pins pins)"
+    if {$runs > 0} {
+      lappend low "[$net getName] ($runs runs)"
     }
   }
   puts "Trunk nets routed below M6: [llength $low]"
@@ -93,4 +107,49 @@ proc report_trunk_guides {} {
     puts "  $entry"
   }
   return $low
+}
+
+# The global router ran some trunk segments on M5 despite the clock layer
+# range (five nets in R3, up to 41 um each, at congestion of 1% on M7). Each
+# such run moves to the layer above in its direction (M6 or M7), widened by
+# two grid cells on each side, and its end cells get a via stack up to it,
+# so that the detailed router keeps the trunk on M6 and M7.
+proc lift_trunk_guides {} {
+  set tech [ord::get_db_tech]
+  set lifted 0
+  foreach net [trunk_nets] {
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set level [$layer getRoutingLevel]
+      set vertical [guide_run $guide]
+      if {$level > 5 || $vertical eq {}} {
+        continue
+      }
+      set box [$guide getBox]
+      set x_min [$box xMin]
+      set y_min [$box yMin]
+      set x_max [$box xMax]
+      set y_max [$box yMax]
+      set cell [expr {min($x_max - $x_min, $y_max - $y_min)}]
+      set target [$tech findRoutingLayer [expr {$vertical ? 7 : 6}]]
+      if {$vertical} {
+        set run [odb::new_Rect [expr {$x_min - 2 * $cell}] $y_min [expr {$x_max + 2 * $cell}] $y_max]
+        set ends [list [odb::new_Rect $x_min $y_min $x_max [expr {$y_min + $cell}]] \
+                       [odb::new_Rect $x_min [expr {$y_max - $cell}] $x_max $y_max]]
+      } else {
+        set run [odb::new_Rect $x_min [expr {$y_min - 2 * $cell}] $x_max [expr {$y_max + 2 * $cell}]]
+        set ends [list [odb::new_Rect $x_min $y_min [expr {$x_min + $cell}] $y_max] \
+                       [odb::new_Rect [expr {$x_max - $cell}] $y_min $x_max $y_max]]
+      }
+      odb::dbGuide_create $net $target $target $run 0
+      foreach end $ends {
+        for {set step $level} {$step < [$target getRoutingLevel]} {incr step} {
+          odb::dbGuide_create $net [$tech findRoutingLayer $step] [$tech findRoutingLayer [expr {$step + 1}]] $end 0
+        }
+      }
+      odb::dbGuide_destroy $guide
+      incr lifted
+    }
+  }
+  puts "Trunk guide runs lifted to M6 and M7: $lifted"
 }
