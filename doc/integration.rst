@@ -215,7 +215,7 @@ The test ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7
 
 The block has full scan in 8 chains of SDFHx1 flops, 10,619 in all. Chains 0 to 2 hold 1,328 flops and chains 3 to 7 hold 1,327. Every chain starts and ends on ``core_clk`` flops, and the 224 ``ahb_hclk`` flops sit inside chain 0 between two lockup latches. Ten flops stay out of the chains, which are the eight flops with an asynchronous reset in the reset synchronizers and the first stage of each bridge synchronizer. SDFHx1 has only an inverting output, and a chain of odd length ends in an inverter. ``scan_out[i]`` therefore repeats ``scan_in[i]`` in all eight chains. Clock gates take ``scan_en`` on their test enable and open in shift, and ``test_mode`` holds the reset synchronizers inactive.
 
-In shift the tester drives both clock pins from one 100 MHz source. The lockup latches pass each bit half a period after its launching edge. The crossings between the two trees therefore need no hold check, although their insertion delays differ by about 200 ps at SS. The shift SDC gives the tester 2.5 ns on each side of the block, a quarter of the period, counted from the mean ``core_clk`` arrival. R2 has +4,687.6 ps of shift setup slack at SS and the same hold misses as function mode, and the scan flush on its final database passed on all 8 chains.
+In shift the tester drives both clock pins from one 100 MHz source, and lmla_shift.sdc times the two clocks as synchronous. The lockup latches pass each bit half a period after its launching edge, so the two chain crossings between the trees meet hold by about 4.8 ns although the insertion delays differ by about 200 ps at SS. Three hold-only exceptions remain, each on D pins that ``scan_en`` deselects in shift, with its reason in the SDC. The shift SDC gives the tester 2.5 ns on each side of the block, a quarter of the period, counted from the mean ``core_clk`` arrival. R2 has +4,687.6 ps of shift setup slack at SS and the same hold misses as function mode, and the scan flush on its final database passed on all 8 chains.
 
 Only function and shift are constrained. Capture, with ``scan_en`` low and ``test_mode`` high, is not timed, and the hand-off holds no test patterns.
 

@@ -68,6 +68,17 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 72,729 placed
      - 85,747
 
+   * - R3
+     - fe57760 (R2's placement)
+     - ECO, fill and GDS, full sign-off run
+     - +8.1 (sign-off, SS)
+     - 0
+     - +5.4 SS, +4.9 TT, +3.5 FF
+     - 0
+     - 0 router violations before the ECO; 571 after it (sign-off routing); DRC deck 310 markers in 184 of 920 windows; LVS passed
+     - 72,962 placed
+     - 85,747
+
 runs/signoff.csv holds the main figures of the last full sign-off run. It is written by ``signoff run signoff/lmla.toml --record`` and compared by the check ``record`` in later runs.
 
 Records:
@@ -79,3 +90,4 @@ Records:
 - c1_own_checks.rst: the project's own checks, first runs and the bad inputs that fail them
 - r2_first_full_pass.rst: scripted clock trunks, routing, the stopped ECO, fill, GDS and the first full sign-off run
 - b2_mutants.rst: bench tests for the mutation survivors of R2, and why three of them change no output
+- r3_closure.rst: causes and fixes of R2's misses (hold, slew, trunk layers, SRAM branches, names, shift constraints), the ECO route of touched nets alone, and R3's sign-off

@@ -2,38 +2,39 @@
 
 LMLA is the language-model lookahead unit of a large-vocabulary speech decoder chip. It takes up to four hypotheses per cycle from the search core, looks up each node's word-label interval in an 8,192-entry reachability map, fetches the minimum pushed unigram weight over the interval from range-minimum tables, and returns an admissible bound with a prune flag. It is built flat in ASAP7 at 850 MHz as the block `lmla`: about 62,000 cells, four fakeram7_2048x39 and sixteen fakeram_256x128 macros.
 
-![Routed run R2](runs/r2_route.png)
+![Routed run R3](runs/r3_route.png)
 
-The picture is the routed run R2 (cells and macros, no wires): lane column on the west with the 656 lane pins, four bands of range-minimum macros with their channels and streets, and the bank column with the crossbar spine on the east.
+The picture is the routed run R3 after its ECO (cells and macros, no wires): lane column on the west with the 656 lane pins, four bands of range-minimum macros with their channels and streets, and the bank column with the crossbar spine on the east.
 
-The specification is in doc/: plan.rst (architecture, floorplan, clocking, budgets), interface.rst (ports, registers, behaviour), units.rst (signals between units) and design_review.rst.
+The specification is in doc/: plan.rst (architecture, floorplan, clocking, budgets), interface.rst (ports, registers, behaviour), units.rst (signals between units), design_review.rst, and integration.rst for the chip team.
 
 ## Status
 
-Not signed off. The first full pass R2 went from synthesis to GDS, and `signoff run` judged it in both modes at the slow, typical and fast corners. With the misses listed in signoff/pending, the verdict is SIGNOFF OPEN: 26 checks passed, slack and electrical open. Hold misses by at most 10.4 ps on 22 endpoints and 13 pins exceed the slew limit. Both are listed in signoff/pending, because the ECO stage that should clear them did not converge within the pass (runs/r2_first_full_pass.rst). The project's own rule report fails on 44 um of one trunk net on M5. The other own checks pass.
+Not signed off. Run R3 (runs/r3_closure.rst) closed R2's timing, slew and rule-report misses: `signoff run` passes slack in both modes at SS, TT and FF and passes electrical. Its ECO stage, which routes only the nets that it touches, left 571 router violations and 310 DRC markers between the new routes and the wiring that it held, so the run's verdict was SIGNOFF FAIL with routing and drc failed (26 checks passed). Both are listed in signoff/pending with that cause. The project's own checks all pass.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps setup uncertainty | +23.0 ps worst setup slack (fakeram paths from typical views, estimate) | sign-off, R2, 5f2ffe0 |
-| hold at SS, TT and FF, 10 ps uncertainty | no violation | -10.4 ps at SS (6 endpoints), -7.2 ps at FF (16 endpoints); pending | sign-off, R2, 5f2ffe0 |
-| slew | Liberty's limits | 13 pins over 320 ps at SS (worst 453 ps); pending | sign-off, R2, 5f2ffe0 |
-| port-register clock arrival | within 58.8 ps of the mean | -39.0 to +32.4 ps at SS, -17.1 to +21.6 ps at FF | own port-skew check, R2, 5f2ffe0 |
-| latency, no bank conflicts | at most 13 cycles | 10 | bench `peak`, a7224d4 |
-| peak rate, conflict-free | 4 per cycle | 4.000 | bench `peak`, a7224d4 |
-| sustained rate, uniformly random nodes | at least 2.5 per cycle | 2.882 | bench `workload` seed 1, a7224d4 |
-| bounds admissible | every bound | every result of the twelve runs checked, on the RTL and both netlists | sign-off bench and gatesim, R2 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | sign-off coverage, R2 |
-| mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0% caught, 4 survivors listed in the run's notes | sign-off mutants, R2 |
-| starting utilization | 52% | 52.0% (core 218.268 x 392.850 um) | R2, 5f2ffe0 |
-| SLVT share | at most 35% of cells | 8.2% of 72,729 placed cells | own final check, R2 |
-| size | about 48,000 cells planned | 62,128 synthesized | sign-off size, R2 |
-| scan | 8 chains within 10% | 8 chains of 1,327 to 1,328 flops, 2 lockup latches; flush passes on the final netlist | R2 |
-| global-route overflow | none | 0 | R2 |
-| router violations, routing check | none | 0 | R2 |
-| DRC deck, LVS | clean | pass (DRC on 184 of 920 windows, a sample) | sign-off, R2 |
-| static IR drop | at most 3% per rail | 0.685% (estimate: fakeram power from typical Liberty) | sign-off ir, R2 |
-| power at the workload | | 100.9 mW (estimate, 92.4 mW of it fakeram Liberty power) | sign-off power, R2 |
-| rule report | clean | fails: 44.0 um of one core_clk trunk net on M5; padding and reserved tracks clean | own rule report, R2 |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps setup uncertainty | +8.1 ps worst setup slack (fakeram paths from typical views, estimate) | sign-off, R3, fe57760 |
+| hold at SS, TT and FF, 10 ps uncertainty | no violation | +5.4 ps at SS, +4.9 ps at TT, +3.5 ps at FF | sign-off, R3, fe57760 |
+| slew, capacitance | Liberty's limits | no pin over | sign-off electrical, R3, fe57760 |
+| port-register clock arrival | within 58.8 ps of the mean | -39.3 to +33.2 ps at SS, -18.1 to +22.0 ps at FF | own port-skew check, R3, fe57760 |
+| latency, no bank conflicts | at most 13 cycles | 10 | bench `peak`, sign-off bench, R3 |
+| peak rate, conflict-free | 4 per cycle | 4.000 | bench `peak`, sign-off bench, R3 |
+| sustained rate, uniformly random nodes | at least 2.5 per cycle | 2.882 | bench `workload` seed 1, sign-off bench, R3 |
+| bounds admissible | every bound | every result of the twelve runs checked, on the RTL and both netlists | sign-off bench and gatesim, R3 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | sign-off coverage, R3 |
+| mutants | 26 of 30 and 14 of 20 caught | 100% and 85.0% caught, 3 survivors that change no output (runs/b2_mutants.rst) | sign-off mutants, R3 |
+| starting utilization | 52% | 52.0% (core 218.268 x 392.850 um) | R3, fe57760 |
+| die area | at most 87,072 um2 | 87,071 um2 | sign-off goals, R3 |
+| SLVT share | at most 35% of cells | 8.2% of 72,962 placed cells | own final check, R3 |
+| size | about 48,000 cells planned | 62,128 synthesized | sign-off size, R3 |
+| scan | 8 chains within 10% | 8 chains of 1,327 to 1,328 flops, 2 lockup latches; flush passes on the final netlist | R3 |
+| global-route overflow | none | 0 | R3 |
+| router violations, routing check | none | 0 after the detailed route; 571 after the ECO (pending) | R3, fe57760 |
+| DRC deck, LVS | clean | DRC 310 markers in 184 of 920 windows (pending); LVS passes | sign-off, R3 |
+| static IR drop | at most 3% per rail | 0.684% (estimate: fakeram power from typical Liberty) | sign-off ir, R3 |
+| power at the workload | | 101.0 mW (estimate, 92.4 mW of it fakeram Liberty power) | sign-off power, R3 |
+| rule report | clean | clean: no trunk wire below M6 away from pins on 141 trunk nets, padding and reserved tracks clean | own rule report, R3 |
 
 ## RTL freeze
 
@@ -50,14 +51,15 @@ The project needs the tools installed on the build machine: `signoff` (the sign-
 | `make ci` | the test command, below |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make model`, `make model-test` | the Murphi models (about four minutes), the model's unit tests |
-| `make synth`, `make floorplan`, `make place-global`, `make place`, `make cts`, `make route` | the flow stages, each redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place-global`, `make place`, `make cts`, `make route-global`, `make route` | the flow stages, each redone when the content of its inputs changes |
 | `make scan-flush` | the scan flush through every chain of the placed netlist |
-| `make eco` | the ECO stage on the routed database (not in the chain yet) |
+| `make eco` | the ECO stage on the routed database: repair, a route of the touched nets alone, extraction and timing |
 | `make final`, `make gds` | fill, final database, DEF, netlist, SPEF, and the GDS |
 | `make views` | LEF abstract, Liberty for each corner, netlist, SPEF and the SDC of each mode |
 | `make rule-report`, `make check-final`, `make port-skew` | the project's own layout checks on the final database |
 | `make reset-x`, `make scan-flush-final`, `make check-views` | the four-state reset simulation, the scan flush on the final netlist, the views check |
-| `make signoff` | the whole layout, the views, `signoff run signoff/lmla.toml` and every own check |
+| `make views-manifest` | size and SHA-256 of every hand-off file, and the commit |
+| `make signoff` | the whole layout, the views, `signoff run signoff/lmla.toml`, every own check and the manifest |
 
 ## Test command
 
