@@ -79,6 +79,17 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 72,962 placed
      - 85,747
 
+   * - R4 (trial, not kept)
+     - fe57760 with a wider ECO release (runs/r3_closure.rst)
+     - ECO, fill and GDS, full sign-off run
+     - -5.4 (sign-off, SS)
+     - -5.4
+     - +1.5 worst
+     - 0
+     - 0 router violations before the ECO; 1,497 after it (sign-off routing); DRC deck 933 markers in 184 windows
+     - 72,962 placed
+     - 85,747
+
 runs/signoff.csv holds the main figures of the last full sign-off run. It is written by ``signoff run signoff/lmla.toml --record`` and compared by the check ``record`` in later runs.
 
 Records:

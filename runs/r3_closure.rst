@@ -248,9 +248,25 @@ Own checks
 
 ``make own-checks`` passed: floorplan, rule report (trunk wire 0.0 um on 0 of 141 trunk nets, 131 for core_clk and 10 for ahb_hclk; padding; reserved tracks 0 of 49,543 shapes), final check (SLVT 8.2% of 72,962 cells, utilization 53.7%), port-register skew (core_clk port registers -39.3 to +33.2 ps of the mean at SS, -25.7 to +26.2 at TT, -18.1 to +22.0 at FF, window 58.8 ps), the four-state reset simulation, the scan flush on the final netlist and the views check. The rule report still fails on the bad trunk database of c1_own_checks.rst (20.0 um on M5, and no ahb_hclk trunk). The hand-off manifest lists 12 files.
 
+Trial R4: a wider release
+-------------------------
+
+To test the cause, the ECO route was run again on R3's repaired database with every held net released whose M1 to M4 wiring lies in the region of the ECO (the placed cells and the 3,689 guides of the touched nets, grown by 0.2 um). That released 11,937 nets, so 12,434 nets were routed around 63,163 held ones. The router reported 18,294, 3,848, 2,893, 186, 14 and finally 0 violations in 1,858 s (28.1 GB). Sign-off of the result (fill, GDS and a full run) was worse than R3:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 218 s
+         fail setup/func/SS: -0.005444 ns (at least 0), u_crossbar.first_lane_q[0]$_SDFF_PN0_/QN to u_crossbar.g_bank[2].u_bank.u_sram.u_macro/addr_in[7]
+   FAIL  routing      4 of 19 items passed, 909 s
+         fail rules/Corner_Spacing/M2: 504 ..., rules/Corner_Spacing/M3: 755 ..., rules/Corner_Spacing/M4: 36 ...
+   FAIL  drc          3 of 7 items passed, 1167 s
+         fail rule/M2.S.6: 290 ..., rule/M3.S.6: 603 ..., rule/M4.S.2: 38 ..., rule/M5.S.2: 2 ...
+
+The flow's extraction gave -5.4 ps of setup at SS and -0.4 ps of hold at FF after it. The violations grew with the number of routed nets instead of vanishing, so the checks that the router skips are not only those against held wiring: routes that the router itself reports clean break corner spacing and end-of-line rules in the sign-off check. The trial was not kept, and R3 remains the best routed database. A DRC draw with seed 1 on the trial's GDS also failed. The next attempt should route the ECO nets against the held nets as regular, fixed wiring rather than special wiring, or compare the router's own check of a full route with sign-off's rules to find which rules the router leaves out.
+
 What was not checked
 --------------------
 
-- The DRC deck judged 184 of the die's 920 windows, and no further seed was drawn on R3's GDS, because its sample already fails.
+- The DRC deck judged 184 of the die's 920 windows. No further seed was drawn on R3's GDS, because its sample already fails, so the count of distinct windows judged on R3 is 184.
 - The fakerams have typical views only, so every SRAM timing, power and IR figure is an estimate.
 - The flow's placement-stage repair still holds test_mode constant; only the ECO stage lifts it.

@@ -10,7 +10,7 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Not signed off. Run R3 (runs/r3_closure.rst) closed R2's timing, slew and rule-report misses: `signoff run` passes slack in both modes at SS, TT and FF and passes electrical. Its ECO stage, which routes only the nets that it touches, left 571 router violations and 310 DRC markers between the new routes and the wiring that it held, so the run's verdict was SIGNOFF FAIL with routing and drc failed (26 checks passed). Both are listed in signoff/pending with that cause. The project's own checks all pass.
+Not signed off. Run R3 (runs/r3_closure.rst) closed R2's timing, slew and rule-report misses: `signoff run` passes slack in both modes at SS, TT and FF and passes electrical. Its ECO stage, which routes only the nets that it touches, left 571 router violations and 310 DRC markers between the new routes and the wiring that it held, so the run's verdict was SIGNOFF FAIL with routing and drc failed (26 checks passed). Both are listed in signoff/pending with that cause. A trial with a wider ECO release (R4 in the same record) made both worse and missed setup by 5.4 ps, so R3 remains the best routed database. The project's own checks all pass on R3.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
