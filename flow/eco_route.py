@@ -33,6 +33,17 @@ for name in extra:
         odb.dbWire_destroy(wire)
 touched |= extra
 
+def wire_shapes(net):
+    """Every segment and via of a net's wire, as odb shapes."""
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            yield item.shape
+
+
 # CELLS THAT THE ECO PLACED
 # A held wire that runs over a new or moved cell on M1 to M3 would block its
 # pins, so its net is routed again instead of held. The cells' boxes, grown
@@ -59,20 +70,13 @@ def over_placed(box):
 
 
 def blocks_placed(net):
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                level = via.getBottomLayer().getRoutingLevel()
-            else:
-                level = shape.getTechLayer().getRoutingLevel()
-            if level <= 3 and over_placed(shape.getBox()):
-                return True
+    for shape in wire_shapes(net):
+        if shape.isVia():
+            level = (shape.getTechVia() or shape.getVia()).getBottomLayer().getRoutingLevel()
+        else:
+            level = shape.getTechLayer().getRoutingLevel()
+        if level <= 3 and over_placed(shape.getBox()):
+            return True
     return False
 
 
@@ -94,23 +98,14 @@ def hold(net):
     net.clearGuides()
     wire = net.getWire()
     swire = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                if shape.getTechVia() is not None:
-                    odb.dbSBox_create(swire, shape.getTechVia(), x, y, "NONE")
-                else:
-                    odb.dbSBox_create(swire, shape.getVia(), x, y, "NONE")
-            else:
-                box = shape.getBox()
-                odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
-                                  box.xMax(), box.yMax(), "NONE", odb.dbSBox.UNDEFINED, 0)
+    for shape in wire_shapes(net):
+        if shape.isVia():
+            x, y = shape.getViaXY()
+            odb.dbSBox_create(swire, shape.getTechVia() or shape.getVia(), x, y, "NONE")
+        else:
+            box = shape.getBox()
+            odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
+                              box.xMax(), box.yMax(), "NONE", odb.dbSBox.UNDEFINED, 0)
     wire.detach()
     net.setSpecial()
     return swire, wire, guides
