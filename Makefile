@@ -1,9 +1,7 @@
-# LMLA build: bench, models, flow and sign-off
-
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/lmla.toml
 
-.PHONY: all bench ci signoff signoff-run own-checks early check-floorplan scan-flush-final clean
+.PHONY: all bench ci signoff signoff-run drc-draws own-checks early check-floorplan scan-flush-final clean
 
 all: place
 
@@ -21,7 +19,7 @@ SIGNOFF_CORES := 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-# CI: function checks, flow through global placement, early constraint checks
+# CI
 ci: model-test bench place-global early check-floorplan
 
 early: place-global
@@ -44,6 +42,23 @@ SIGNOFF_OWN_CHECKS := check-floorplan rule-report check-final port-skew reset-x 
 
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lmla
+
+# Sign-off's drc judges a sample of the die's windows in each run. Each seed
+# draws another sample, three at a time side by side, and scripts/drc_windows
+# counts the distinct windows that the main run and the draws judged together.
+DRC_SEEDS ?= 1 2 3
+DRC_CORES := 5
+
+drc-draws: gds
+	@status=0; pids=""; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j $(DRC_CORES) --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed \
+	    > $(BUILD)/signoff/drc_seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(DRC_SEEDS); do echo "seed $$seed:"; tail -4 $(BUILD)/signoff/drc_seed$$seed.log; done; \
+	scripts/drc_windows $(BUILD)/signoff/lmla $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS)) || status=1; \
+	exit $$status
 
 own-checks:
 	@failed=""; for check in $(SIGNOFF_OWN_CHECKS); do \

@@ -1,7 +1,7 @@
 LMLA interface
 ==============
 
-LMLA takes hypotheses from the search core on four lanes and returns, for each one, a bound on the cost of its best completion and a prune flag. This note gives everything that can be seen at the ports and in the registers. The bench is written from it.
+LMLA takes hypotheses from the search core on four lanes and returns, for each one, a bound on the cost of its best completion and a prune flag. Everything that can be seen at the ports and in the registers is described here, and the testbench is written from it.
 
 Clocks and resets
 -----------------
@@ -14,13 +14,13 @@ Clocks and resets
      - description
    * - ``core_clk``
      - in
-     - core clock, 850 MHz (1.176 ns); every lane port is synchronous to its rising edge
+     - core clock, 850 MHz (1.176 ns). All lane ports are synchronous to its rising edge
    * - ``core_rst_n``
      - in
      - core reset, active low, asserted and released asynchronously
    * - ``ahb_hclk``
      - in
-     - fabric clock, 400 MHz (2.5 ns), asynchronous to ``core_clk``; every AHB port is synchronous to its rising edge
+     - fabric clock, 400 MHz (2.5 ns), asynchronous to ``core_clk``. All AHB ports are synchronous to its rising edge
    * - ``ahb_hresetn``
      - in
      - fabric reset, active low, asserted asynchronously and released synchronously to ``ahb_hclk`` as AHB-Lite requires
@@ -29,7 +29,7 @@ Clocks and resets
      - held low in functional operation
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - scan chains; ``scan_out`` is driven low until the chains are stitched in the layout
+     - scan chains. ``scan_out`` is driven low until the chains are stitched in the layout
 
 Lane ports
 ----------
@@ -61,7 +61,7 @@ Lane L (0 to 3) has a hypothesis link and a result link. A word is transferred a
      - in
      - the search core takes the result at the next edge if valid is high
 
-While a lane holds no word, ``resL_data`` keeps its last value. Only a core reset or an access to the range-minimum table window, which reaches every lane, can change it then.
+While a lane holds no word, ``resL_data`` keeps its last value. Only a core reset or an access to the range-minimum table window, which reaches all lanes, can change it then.
 
 .. list-table:: Hypothesis word
    :header-rows: 1
@@ -107,9 +107,9 @@ While a lane holds no word, ``resL_data`` keeps its last value. Only a core rese
      - tag
      - the hypothesis tag
 
-Each lane returns exactly one result for each hypothesis that it took, in the order in which it took them. The lanes are independent: a word on one lane never waits for a word on another lane, except at the end of a frame. The search core may hold ``resL_ready`` low for any number of cycles. No result is lost, and the lane stops taking hypotheses once its buffers are full.
+Each lane returns one result for each hypothesis that it took, in the order in which it took them. The lanes are independent, and a word on one lane does not wait for a word on another lane except at the end of a frame. The search core may hold ``resL_ready`` low for any number of cycles. No result is lost, and the lane stops taking hypotheses once its buffers are full.
 
-All costs are unsigned negative log probabilities, so a larger value is worse. The search core subtracts one common value from every path score of a frame, so that the frame's best path has a score of 0. Without this the beam, which is derived from one frame's bounds and applied to the next, would prune every word once path scores have grown over a few frames.
+All costs are unsigned negative log probabilities, and a larger value is worse. The search core subtracts one common value from all path scores of a frame, so that the best path of the frame has a score of 0. Without this the beam, which is derived from the bounds of one frame and applied to the next, would prune all words once path scores have grown over a few frames.
 
 Bound
 -----
@@ -119,7 +119,7 @@ The reachability entry of the node gives the lowest word label ``lo``, the highe
 - ``k = min(floor(log2(n)), 8)``
 - ``rmin = min(T[k][lo_blk], T[k][hi_blk - 2^k + 1])``, where ``T[j][b]`` is field j of range-minimum word b
 - ``la = min(backoff + rmin, floor)``, 15 bits
-- ``bound = la + offset + score``, 25 bits, which never overflows
+- ``bound = la + offset + score``, 25 bits, which cannot overflow
 - ``prune = bound > beam``, or 1 for a frame marker
 
 An entry must have ``lo <= hi``. For an entry with ``lo > hi`` the result is still returned in order, but its bound is not specified.
@@ -129,16 +129,16 @@ A word with eof set and a score of all ones (0xFFFFFF) is a frame marker. It end
 Beam and frames
 ---------------
 
-A frame ends on a lane with that lane's eof word. After taking an eof word the lane holds ``hypL_ready`` low until the beam of the next frame has been set, so no word of the next frame enters while the current one is being closed. Every lane must end every frame.
+A frame ends on a lane with that lane's eof word. After taking an eof word the lane holds ``hypL_ready`` low until the beam of the next frame has been set, and no word of the next frame can enter while the current one is being closed. Each lane must end each frame.
 
-Each lane counts the words that it returns, frame markers aside, in ``BINS`` bins (32 in this design). The bin of a word is ``min(bound >> bin_shift, BINS - 1)``, so the last bin has no upper edge. Counters are 16 bits wide and saturate. When all four eof words have been counted, the four counts of each bin are added, and the lowest bin b at which the running total over bins 0 to b reaches ``max_active`` is found. The next frame's beam is then ``min(((b + 1) << bin_shift) - 1, beam_max)`` if b is below ``BINS - 1``, and ``beam_max`` if b is the last bin or the total stays below ``max_active``. The counters are cleared, the frame count goes up by one, and every lane takes words again.
+Each lane counts the words that it returns, frame markers aside, in ``BINS`` bins (32 in this design). The bin of a word is ``min(bound >> bin_shift, BINS - 1)``, so the last bin has no upper edge. Counters are 16 bits wide and saturate. When all four eof words have been counted, the four counts of each bin are added, and the lowest bin b at which the running total over bins 0 to b reaches ``max_active`` is found. The next frame's beam is then ``min(((b + 1) << bin_shift) - 1, beam_max)`` if b is below ``BINS - 1``, and ``beam_max`` if b is the last bin or the total stays below ``max_active``. The counters are cleared, the frame count goes up by one, and the lanes take words again.
 
-The beam of the first frame after run is set is ``beam_init``. While run is clear the beam register follows ``beam_init``, so words still in flight when run is cleared get a prune flag from either beam. Clearing run also ends every lane's eof hold and abandons a frame that was being closed, and words that drain while run is clear are not counted. ``hypL_ready`` falls within 4 core cycles after the write that clears run, and a word can still be taken in those cycles. ``BEAM_MAX``, ``MAX_ACTIVE`` and ``BIN_SHIFT`` are read while a frame is closed, so software changes them only while run is clear.
+The beam of the first frame after run is set is ``beam_init``. While run is clear the beam register follows ``beam_init``, so words still in flight when run is cleared get a prune flag from either beam. Clearing run also ends all eof holds and abandons a frame that was being closed, and words that drain while run is clear are not counted. ``hypL_ready`` falls within 4 core cycles after the write that clears run, and a word can still be taken in those cycles. ``BEAM_MAX``, ``MAX_ACTIVE`` and ``BIN_SHIFT`` are read while a frame is closed, and software must change them only while run is clear.
 
 Latency and throughput
 ----------------------
 
-Without bank conflicts and with every result taken at once, a result is offered 10 edges after its hypothesis transfer, and the specification allows at most 13. Each lane can take one word per cycle. Four words per cycle are sustained when the four lanes' nodes fall in four different reachability banks in every cycle (bank = node[1:0]). With uniformly random nodes on all four lanes at least 2.5 words per cycle are sustained.
+Without bank conflicts and with each result taken at once, a result is offered 10 edges after its hypothesis transfer, and the specification allows at most 13. Each lane can take one word per cycle. Four words per cycle are sustained when the nodes of the four lanes fall in four different reachability banks in each cycle (bank = node[1:0]). With uniformly random nodes on all four lanes at least 2.5 words per cycle are sustained.
 
 AHB-Lite slave
 --------------
@@ -163,7 +163,7 @@ AHB-Lite slave
      - write
    * - ``ahb_hsize[2:0]``
      - in
-     - transfer size; only 2 (32 bits) is accepted
+     - transfer size, of which only 2 (32 bits) is accepted
    * - ``ahb_hwdata[31:0]``
      - in
      - write data, in the data phase
@@ -172,7 +172,7 @@ AHB-Lite slave
      - the previous transfer on the bus has ended
    * - ``ahb_hrdata[31:0]``
      - out
-     - read data; 0 for writes and errors
+     - read data, 0 for writes and errors
    * - ``ahb_hreadyout``
      - out
      - the slave ends the data phase
@@ -180,9 +180,9 @@ AHB-Lite slave
      - out
      - ERROR when high
 
-A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at an edge. IDLE and BUSY get a zero-wait OKAY. An access with ``ahb_hsize`` other than 2, an address that is not word aligned or that lies in no register or window, or a write to a read-only register, gets ERROR and has no effect. ERROR is the usual two-cycle response: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come straight from registers.
+A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at an edge. IDLE and BUSY get a zero-wait OKAY. An access with ``ahb_hsize`` other than 2, an address that is not word aligned or that lies in no register or window, or a write to a read-only register, gets ERROR and has no effect. ERROR is the usual two-cycle response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come straight from registers.
 
-Fabric registers and staging writes are answered without wait states. Every other access is carried out in the core domain: the slave inserts wait states while the request crosses to ``core_clk`` and the answer comes back. A register access takes 4 to 6 wait states and a table access up to 10. The core domain decides OKAY or ERROR when it carries out the access, so a read after a write returns the written value and an ERROR always means that nothing changed.
+Fabric registers and staging writes are answered without wait states. All other accesses are carried out in the core domain, and the slave inserts wait states while the request crosses to ``core_clk`` and the answer comes back. A register access takes 4 to 6 wait states and a table access up to 10. The core domain decides OKAY or ERROR when it carries out the access, so a read after a write returns the written value and an ERROR always means that nothing changed.
 
 Registers
 ~~~~~~~~~
@@ -262,11 +262,11 @@ Table windows
    * - address
      - content
    * - 0x10000 + 8i, i from 0 to 8191
-     - reachability entry of node i: word +0 holds ``lo`` (15:0) and ``hi`` (31:16), word +4 holds the offset (6:0)
+     - reachability entry of node i, with ``lo`` (15:0) and ``hi`` (31:16) in word +0 and the offset (6:0) in word +4
    * - 0x20000 + 16b, b from 0 to 511
-     - range-minimum word of block b: field j (0 to 8) in bits 14j+13 to 14j of the 126-bit word, which is split over words +0 (31:0), +4 (63:32), +8 (95:64) and +12 (125:96 in 29:0)
+     - range-minimum word of block b, with field j (0 to 8) in bits 14j+13 to 14j of the 126-bit word, which is split over words +0 (31:0), +4 (63:32), +8 (95:64) and +12 (125:96 in 29:0)
 
-Writes to the lower words of an entry go to fabric staging registers, one set for each window, and are answered OKAY at once. A write to the top word (+4 or +12) sends the whole entry, staged words and the written word, to the core domain. A range-minimum write goes to all eight copies. A read of any word of an entry reads the whole entry in the core domain and returns the addressed word. Range-minimum reads come from the copy that ``RMIN_COPY`` selects.
+Writes to the lower words of an entry go to fabric staging registers, one set for each window, and are answered OKAY at once. A write to the top word (+4 or +12) sends the whole entry (staged words and the written word) to the core domain. A range-minimum write goes to all eight copies. A read of any word of an entry reads the whole entry in the core domain and returns the addressed word. Range-minimum reads come from the copy that ``RMIN_COPY`` selects.
 
 A table access is carried out only while run is clear and ``STATUS.idle`` is 1. Otherwise it is answered ERROR and the tables are unchanged. Software clears run, polls ``STATUS`` until idle reads 1, and then loads the tables. Table contents are kept through both resets.
 
@@ -281,11 +281,11 @@ Where requests meet
    * - case
      - outcome
    * - two or more lanes offer words for one bank in one cycle
-     - the bank grants one lane's oldest word, by a lane priority that rotates every cycle; the others retry in later cycles. Every lane's results stay in order
+     - the bank grants the oldest word of one lane by a lane priority that rotates every cycle, and the others retry in later cycles. The results of each lane stay in order
    * - one lane's two oldest unissued words go to two different free banks
-     - at most one grant per lane per cycle: the oldest word is issued, the second waits
+     - the oldest word is issued and the second waits, because a lane gets at most one grant per cycle
    * - eof words reach the lanes at different times
-     - each lane stops taking words after its own eof; the frame is closed when the last of the four has been counted
+     - each lane stops taking words after its eof word, and the frame is closed when the last of the four has been counted
    * - table access while run is set, or while words are in flight
      - ERROR, nothing changes
    * - run is set and cleared while a table access crosses
@@ -293,26 +293,26 @@ Where requests meet
    * - a fabric-register or staging write and a core-domain access
      - AHB carries one transfer at a time, so they are taken in bus order
    * - AHB access while ``ahb_hresetn`` is low
-     - none is taken; ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the first edge of the reset
+     - none is taken, and ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the first edge of the reset
    * - AHB access while ``core_rst_n`` is low, or while the bridge is still in reset
-     - core-domain accesses are answered ERROR and change nothing; fabric registers and staging answer as usual
+     - core-domain accesses are answered ERROR and change nothing, while fabric registers and staging answer as usual
    * - AHB access in the first cycle after ``ahb_hresetn`` rises
-     - the address phase is captured, and the slave holds ``ahb_hreadyout`` low until its own reset has ended. A fabric-register or staging access is then carried out. A core-domain access is answered ERROR (no effect) while the bridge's core side is still in reset, which lasts at most 16 fabric cycles after the release, and is carried out after that
+     - the address phase is captured, and the slave holds ``ahb_hreadyout`` low until its reset has ended. A fabric-register or staging access is then carried out. A core-domain access is answered ERROR (no effect) while the bridge's core side is still in reset, which lasts at most 16 fabric cycles after the release, and is carried out after that
    * - AHB access in the first cycles after ``core_rst_n`` rises
      - a core-domain access is answered ERROR (no effect) until the fabric side sees the core domain out of reset, and is carried out after that. Either answer may come for an access that starts within 6 fabric cycles of the release
    * - ``core_rst_n`` asserted while a core-domain access crosses
-     - the access is dropped and answered ERROR; a write may or may not have been carried out if the reset came while the core domain was answering
+     - the access is dropped and answered ERROR. A write may or may not have been carried out if the reset came while the core domain was answering
    * - ``ahb_hresetn`` asserted while a core-domain access crosses
-     - the access is dropped; the master is reset too, so no answer is given. A write that had reached the core domain may or may not have been carried out
+     - the access is dropped and no answer is given, because the master is reset too. A write that had reached the core domain may or may not have been carried out
    * - hypothesis offered in the cycle after core reset ends
-     - not taken: ``hypL_ready`` stays low until run is set
+     - not taken, because ``hypL_ready`` stays low until run is set
 
 Resets
 ------
 
-``core_rst_n`` resets the core domain: every lane, the crossbar, the histograms and the core registers. While it is low and for a few cycles after it rises, every ``hypL_ready`` and ``resL_valid`` is low; they go low at once when it falls, without waiting for a clock edge. Words in flight are lost, eof holds are cleared and the frame count is 0. The fabric side stays up and answers core-domain accesses ERROR.
+``core_rst_n`` resets the core domain: every lane, the crossbar, the histograms and the core registers. While it is low and for a few cycles after it rises, all ``hypL_ready`` and ``resL_valid`` outputs are low. They go low at once when it falls, without waiting for a clock edge. Words in flight are lost, eof holds are cleared and the frame count is 0. The fabric side stays up and answers core-domain accesses ERROR.
 
-``ahb_hresetn`` resets the AHB slave and its staging registers (to 0). While it is low the slave takes no transfer, and from the first ``ahb_hclk`` edge after it falls the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. The core registers and every lane keep running, so traffic is not disturbed by a fabric reset.
+``ahb_hresetn`` resets the AHB slave and its staging registers (to 0). While it is low the slave takes no transfer, and from the first ``ahb_hclk`` edge after it falls the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. The core registers and the lanes keep running, and a fabric reset does not disturb traffic.
 
 Either reset also resets both sides of the clock-domain bridge, so a request that was crossing is dropped.
 

@@ -59,9 +59,9 @@ Bound and tables
 
 The reachability map holds 8,192 entries of 39 bits in four banks interleaved on ``node[1:0]`` and addressed by ``node[12:2]``. An entry holds the lowest word label ``lo`` (15:0), the highest ``hi`` (31:16) and the pushed-weight offset (38:32). Word label w lies in block w[15:7], so the 65,536 words form 512 blocks.
 
-A range-minimum word at block b holds nine 14-bit fields, and field j is the minimum unigram weight over blocks b to b + 2^j - 1. Each lane has two copies of the table, one for each end of the interval, so the two reads of a bound never meet on one macro. A copy is two 256x128 macros: block[8] selects the macro and block[7:0] is its address.
+A range-minimum word at block b holds nine 14-bit fields, and field j is the minimum unigram weight over blocks b to b + 2^j - 1. Each lane has two copies of the table, one for each end of the interval, so the two reads of a bound never meet on one macro. A copy is two 256x128 macros. Within a copy, block[8] selects the macro and block[7:0] is the address.
 
-The run length ``n = hi_blk - lo_blk + 1`` is held in 10 bits because the root interval covers 512 blocks. The level is ``k = min(floor(log2(n)), 8)`` since there is no tenth level, so the root reads ``T[8][0]`` and ``T[8][256]``. The two runs of ``2^k`` blocks from each end overlap and cover the interval, so ``rmin`` is never above the smallest weight inside it. ``floor`` is never above an explicit arc's cost, and the bound ``min(backoff + rmin, floor) + offset + score`` is therefore admissible. Its largest value is 16,383 + 127 + 16,777,215, which fits in 25 bits.
+The run length ``n = hi_blk - lo_blk + 1`` is held in 10 bits because the root interval covers 512 blocks. The level is ``k = min(floor(log2(n)), 8)`` because there is no tenth level, and the root reads ``T[8][0]`` and ``T[8][256]``. The two runs of ``2^k`` blocks from each end overlap and cover the interval, so ``rmin`` cannot exceed the smallest weight inside it. ``floor`` does not exceed the cost of any explicit arc, and the bound ``min(backoff + rmin, floor) + offset + score`` is therefore admissible. Its largest value is 16,383 + 127 + 16,777,215, which fits in 25 bits.
 
 Pipeline
 --------
@@ -75,19 +75,19 @@ Cycle n ends at core clock edge n, and the hypothesis transfer takes place at ed
      - work
      - place
    * - 1
-     - node and reorder slot leave the issue register and cross to the lane's issue window; the payload enters the payload FIFO
+     - node and reorder slot leave the issue register and cross to the lane's issue window, and the payload enters the payload FIFO
      - lane column to spine
    * - 2
-     - window offers its two oldest words, bank arbitration, the granted address drives the bank's address pins
+     - the window offers its two oldest words, the banks arbitrate, and the granted address drives the bank's address pins
      - spine
    * - 3
      - bank read into the bank output register
      - spine
    * - 4
-     - return mux; the entry crosses to the lane's reorder buffer
+     - return mux, and the entry crosses to the lane's reorder buffer
      - spine to street
    * - 5
-     - in-order release, block and level; both range-minimum addresses drive the macros
+     - in-order release, block and level, and both range-minimum addresses drive the macros
      - street
    * - 6
      - range-minimum read, macro and level select
@@ -99,7 +99,7 @@ Cycle n ends at core clock edge n, and the hypothesis transfer takes place at ed
      - ``bound = la + offset + score``
      - lane column
    * - 9
-     - prune, bin; the result register drives ``resL_data``
+     - prune and bin, and the result register drives ``resL_data``
      - lane column
 
 The result transfer takes place at edge 10, three cycles inside the bound of 13. Each long crossing (cycles 1 and 4) is one register-to-register wire. We add no stage for them, because two dependent SRAM reads already take most of the bound.
@@ -107,12 +107,12 @@ The result transfer takes place at edge 10, three cycles inside the bound of 13.
 Arbitration
 ~~~~~~~~~~~
 
-Four lanes with in-order issue block on their oldest word when it meets a busy bank. Each lane's issue window therefore offers its two oldest unissued words. The banks first arbitrate among the lanes' oldest candidates with a lane priority that rotates every cycle, and a bank left free then goes to the second candidate of a lane that has no grant yet. A lane never gets two grants in one cycle, because it has one return path and one reorder write port. Words can leave the banks out of order, so each lane's reorder buffer releases them in order.
+Four lanes with in-order issue block on their oldest word when it meets a busy bank. The issue window of each lane therefore offers its two oldest unissued words. The banks first arbitrate among the oldest candidates of the lanes with a lane priority that rotates every cycle, and a bank left free then goes to the second candidate of a lane that has no grant yet. A lane gets at most one grant per cycle, because it has one return path and one reorder write port. Words can leave the banks out of order, and the reorder buffer of each lane releases them in order.
 
 Buffer depths
 ~~~~~~~~~~~~~
 
-Every depth follows from the cycle table, so that one lane sustains one word per cycle:
+The depths follow from the cycle table and let one lane sustain one word per cycle:
 
 - Issue window, 4 entries. A word written into the window at edge 1 is granted at edge 2, which also registers the credit pulse. The intake counts the pulse into its credit register at edge 3 and can issue again at that edge, so the next word enters the window at edge 4. Four words are in flight on the loop, and three entries would give 0.75 words per cycle.
 - Reorder buffer, 8 slots, numbered by a 3-bit sequence number. A slot is taken when the issue register loads (edge 0), written at edge 4 and released in order at edge 5 at the earliest. The loop is five cycles without conflicts, and the other three slots absorb the wait of a word that lost arbitration.
@@ -150,48 +150,50 @@ The cycle model (model/lmla_model.py, 100,000 cycles) gives these rates for four
      - 3.14
      - 4.00
 
-The model lets a lane spend a credit in the cycle it arrives. The RTL registers it first, which costs one cycle on the loop, and the crossbar's own unit runs measured 2.90 words per cycle at window 4 and 3.04 at window 5. We keep 4, which sustains one word per lane per cycle and leaves 0.4 words per cycle of margin over the 2.5 required.
+The model lets a lane spend a credit in the cycle it arrives. The RTL registers it first, which costs one cycle on the loop, and the unit runs of the crossbar measured 2.90 words per cycle at window 4 and 3.04 at window 5. We keep 4, which sustains one word per lane per cycle and leaves 0.4 words per cycle of margin over the 2.5 required.
 
 Frame end and beam
 ------------------
 
-A lane that has taken an eof word holds ``hypL_ready`` low until the next frame's beam is set, or until run is cleared. Each lane's bin register feeds its own set of ``BINS`` saturating 16-bit counters, which are read, incremented and written back in the next cycle, with a bypass for back-to-back words to one bin. When all four eof words have passed the bin stage, ``lmla_histogram`` shifts the counter arrays down by a quarter of the bins in each of four cycles. Each quarter goes through three registered stages: the four-lane sum of each bin, a running total within groups of bins, and a compare of the running total with ``max_active`` that finds the lowest bin at which it is reached. The zeros shifted in at the top clear the counters. The beam is that bin's upper edge, or ``beam_max`` when that bin is the last one or the total stays below. ``frame_done`` comes 9 cycles after the last eof word reaches the histogram, for any ``BINS`` from 32 to 128, so the bin count does not change throughput.
+A lane that has taken an eof word holds ``hypL_ready`` low until the next frame's beam is set, or until run is cleared. The bin register of each lane feeds a separate set of ``BINS`` saturating 16-bit counters, which are read, incremented and written back in the next cycle, with a bypass for back-to-back words to one bin. When all four eof words have passed the bin stage, ``lmla_histogram`` shifts the counter arrays down by a quarter of the bins in each of four cycles. Each quarter goes through three registered stages: the four-lane sum of each bin, a running total within groups of bins, and a compare of the running total with ``max_active`` that finds the lowest bin at which it is reached. The zeros shifted in at the top clear the counters. The beam is that bin's upper edge, or ``beam_max`` when that bin is the last one or the total stays below. ``frame_done`` comes 9 cycles after the last eof word reaches the histogram, for any ``BINS`` from 32 to 128, so the bin count does not change throughput.
 
-``BINS`` is 32. The first synthesis at 64 bins gave 77,093 cells, about 29,000 of them in the histogram, and 32 bins is the accepted setting nearest the planned size. ``max_active``, ``bin_shift`` and ``beam_max`` are read during a close, so software changes them only while run is clear. Words that drain while run is clear are not counted.
+``BINS`` is 32. The first synthesis at 64 bins gave 77,093 cells, about 29,000 of them in the histogram, and 32 bins is the accepted setting nearest the planned size. ``max_active``, ``bin_shift`` and ``beam_max`` are read during a close, and software must change them only while run is clear. Words that drain while run is clear are not counted.
 
-Frames are closed with every lane's eof word, so a lane with nothing to send ends its frame with a frame marker (eof with an all-ones score), which is returned pruned and not counted. Path scores are relative to each frame's best path, because the beam of one frame is applied to the bounds of the next.
+A frame is closed when all four lanes have sent their eof word. A lane with nothing to send therefore ends its frame with a frame marker (eof with an all-ones score), which is returned pruned and not counted. Path scores are relative to the best path of each frame, because the beam of one frame is applied to the bounds of the next.
 
 Configuration and tables
 ------------------------
 
-``lmla_ahb_slave`` runs on ``ahb_hclk``. Every access to a core-domain register or table is non-posted: the slave holds ``ahb_hreadyout`` low while one request crosses to ``lmla_config`` by a toggle handshake, and the answer crosses back. The core domain decides each answer when it carries out the access, so no write is answered from stale state. Staging registers on the fabric side assemble a reachability entry from two writes and a range-minimum word from four, so that a whole entry crosses at once, and a range-minimum word goes to all eight copies at once. A full table load is 8,704 crossings.
+``lmla_ahb_slave`` runs on ``ahb_hclk``. Every access to a core-domain register or table is non-posted. The slave holds ``ahb_hreadyout`` low while one request crosses to ``lmla_config`` by a toggle handshake and the answer crosses back. Because the core domain decides each answer when it carries out the access, no write is answered from stale state. Staging registers on the fabric side assemble a reachability entry from two writes and a range-minimum word from four, so that a whole entry crosses at once, and a range-minimum word goes to all eight copies at once. A full table load is 8,704 crossings.
 
 Resets
 ------
 
-Each domain has a reset synchronizer, and the other domain sees its reset through a second one. The synchronizer asserts at once and releases after two edges of its clock. Two plain register stages follow it, and every synchronous reset comes from the second, so that an assertion between clock edges never reaches the D input of a control register. Port handshakes (``hypL_ready``, ``resL_valid``) are gated by the synchronizer output itself, so they drop without waiting for an edge. ``test_mode`` holds every reset synchronizer inactive during scan.
+Each domain has a reset synchronizer, and the other domain sees its reset through a second one. The synchronizer asserts at once and releases after two edges of its clock. Two plain register stages follow it, and all synchronous resets come from the second, so that an assertion between clock edges never reaches the D input of a control register. Port handshakes (``hypL_ready``, ``resL_valid``) are gated by the synchronizer output itself and drop without waiting for an edge. ``test_mode`` holds all reset synchronizers inactive during scan.
 
-The minimum reset length comes from the bridge. A synchronous reset takes effect at most 3 edges after the reset is asserted, and a side leaves reset no earlier than 3 edges after the release and samples the other side at the fourth. The fabric toggle must be cleared before the core side samples it, so a reset must last more than 3 x 2.5 - 4 x 1.176 = 2.8 ns. The AHB slave's raw-reset registers also need one ``ahb_hclk`` edge. The specification asks for 20 ns (8 fabric and 17 core cycles), which covers both with a wide margin and leaves room for a slower fabric clock. A trial with a 2.5 ns reset replayed a stale request, and 3.0 ns did not.
+The minimum reset length comes from the bridge. A synchronous reset takes effect at most 3 edges after the reset is asserted, and a side leaves reset no earlier than 3 edges after the release and samples the other side at the fourth. The fabric toggle must be cleared before the core side samples it, which needs a reset longer than 3 x 2.5 - 4 x 1.176 = 2.8 ns. The AHB slave's raw-reset registers also need one ``ahb_hclk`` edge. The specification asks for 20 ns (8 fabric and 17 core cycles), which covers both with a wide margin and leaves room for a slower fabric clock. A trial with a 2.5 ns reset replayed a stale request, and 3.0 ns did not.
 
-Both sides of the bridge are reset whenever either reset is asserted. The slave answers core-domain accesses ERROR until both sides report that they are out of reset. The AHB slave's address-phase registers and its ``ahb_hreadyout`` and ``ahb_hresp`` registers are reset from ``ahb_hresetn`` directly, which AHB releases synchronously to ``ahb_hclk``, so an access in the first cycle after reset is captured and held in wait states until the slave's own reset has ended.
+Both sides of the bridge are reset whenever either reset is asserted. The slave answers core-domain accesses ERROR until both sides report that they are out of reset. The AHB slave's address-phase registers and its ``ahb_hreadyout`` and ``ahb_hresp`` registers are reset from ``ahb_hresetn`` directly, which AHB releases synchronously to ``ahb_hclk``. An access in the first cycle after reset is therefore captured and held in wait states until the reset of the slave has ended.
 
 Clocks and test
 ---------------
 
-``core_clk`` enters on the north edge above the range-minimum column. Its trunk runs on M7 to mid height and on M6 to the clock gates, with buffers placed by script, at minimum width and double spacing. There is one level of clock gates (ICG cells inside ``lmla_clock_gate``) at the ends of the trunk: one for each lane's front end and back end, one for the histogram counters, and one each for the spine, the configuration block and the bridge. Below them the tree builder makes the local trees on M1 to M5. ``ahb_hclk`` has its own short trunk in the north strip.
+``core_clk`` enters on the north edge above the range-minimum column. Its trunk runs on M7 to mid height and on M6 to the clock gates, with buffers placed by script, at minimum width and double spacing. There is one level of clock gates (ICG cells inside ``lmla_clock_gate``) at the ends of the trunk: one for each lane's front end and back end, one for the histogram counters, and one each for the spine, the configuration block and the bridge. Below them the tree builder makes the local trees on M1 to M5. ``ahb_hclk`` has a separate short trunk in the north strip.
 
-The SRAM clock pins join the register tree after clock tree synthesis. A register that drives a macro input directly has about 30 ps of clock-to-output delay at the fast corner against a 50 ps hold time, so the macros are clocked earlier than their launching registers by the hold shortfall, and that advance is taken from the setup budget of the address paths of cycles 2 and 5. It gives the read paths of cycles 3 and 6 the same amount back.
+The SRAM clock pins join the register tree after clock tree synthesis. A register that drives a macro input directly has about 30 ps of clock-to-output delay at the fast corner against a 50 ps hold time. The macros are therefore clocked earlier than their launching registers by the hold shortfall, and that advance is taken from the setup budget of the address paths of cycles 2 and 5. It gives the read paths of cycles 3 and 6 the same amount back.
 
-The registers on lane ports must be clocked within 59 ps of the mean arrival over all ``core_clk`` registers, so the trunk branches and gates are balanced against that mean.
+The registers on lane ports must be clocked within 59 ps of the mean arrival over all ``core_clk`` registers, and the trunk branches and gates are balanced against that mean.
 
-Full scan uses eight chains balanced within 10%. Flops become SDFHx1 through the project's own odb script (flow/scan_swap.tcl) after the floorplan, and chains are stitched by location after global placement (flow/scan_stitch.tcl). In the trial the chains hold 1,327 or 1,328 flops. Every chain starts and ends on ``core_clk`` flops, and the 224 ``ahb_hclk`` flops sit inside chain 0 between two lockup latches. The eight flops with an asynchronous reset in the reset synchronizers and the first stage of each bridge synchronizer stay out of the chains. SDFHx1 has only QN, so the data inverts at every stage, and a chain of odd length ends in an inverter so that ``scan_out[i]`` repeats ``scan_in[i]``. Clock gates take ``scan_en`` on their test enable. Shift runs with ``scan_en`` and ``test_mode`` high, both clock pins from one 100 MHz source and both resets held high.
+Full scan uses eight chains balanced within 10%. Flops become SDFHx1 through an odb script (flow/scan_swap.tcl) after the floorplan, and chains are stitched by location after global placement (flow/scan_stitch.tcl). In the trial the chains hold 1,327 or 1,328 flops. All chains start and end on ``core_clk`` flops, and the 224 ``ahb_hclk`` flops sit inside chain 0 between two lockup latches. The eight flops with an asynchronous reset in the reset synchronizers and the first stage of each bridge synchronizer stay out of the chains. SDFHx1 has only QN and the data inverts at each stage. A chain of odd length therefore ends in an inverter so that ``scan_out[i]`` repeats ``scan_in[i]``. Clock gates take ``scan_en`` on their test enable. Shift runs with ``scan_en`` and ``test_mode`` high, both clock pins from one 100 MHz source and both resets held high.
 
 In the func SDC, ``test_mode`` is held low everywhere. Sign-off also holds ``scan_en`` low, while the flow leaves it free with its setup cut, so that hold repair covers the shift paths and repair does not try to meet 850 MHz on a net of 13,000 pins.
+
+The hand-off timing models (Liberty at SS, TT and FF) describe function mode only. Shift has no separate model. Its boundary paths are the eight ``scan_in`` and ``scan_out`` pins and ``scan_en``, at 100 MHz against 850 MHz in function mode. A model would add a second set of arcs on the same pins that a chip-level tool cannot select by mode. The chip times shift from the block's netlist, SPEF and shift SDC instead.
 
 Size
 ----
 
-The plan's estimate was 48,000 cells. The first synthesis at 64 bins gave 77,093 cells, and at the accepted 32 bins it gives 61,538 (runs/t1_first_synthesis.rst):
+The planned estimate was 48,000 cells. The first synthesis at 64 bins gave 77,093 cells, and at the accepted 32 bins it gives 61,538 (runs/t1_first_synthesis.rst):
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +209,7 @@ The plan's estimate was 48,000 cells. The first synthesis at 64 bins gave 77,093
    * - AHB slave, bridge, configuration, synchronizers
      - about 1,100
 
-The lanes are twice the estimate because ASAP7 has no flop with an enable, so every stored bit of the payload FIFO, the reorder buffer and the result queue also costs a mux. The flat netlist has 10,629 flops and 4,760 buffers. Its cell area is 8,515 um2 with every flop counted as a scan flop.
+The lanes are twice the estimate because ASAP7 has no flop with an enable. Each stored bit of the payload FIFO, the reorder buffer and the result queue therefore also costs a mux. The flat netlist has 10,629 flops and 4,760 buffers. Its cell area is 8,515 um2 with all flops counted as scan flops.
 
 Floorplan
 ---------
@@ -222,22 +224,22 @@ The macros take 36,020 um2 (four 2048x39 banks of 20.33 x 166.6 um and sixteen 2
      - holds
    * - lane column, west
      - 66.6 um
-     - four bands of 98.2 um, lane 0 in the north; intake, payload FIFO, bound and result at the pins; ``lmla_histogram`` at mid height
+     - four bands of 98.2 um with lane 0 in the north. Intake, payload FIFO, bound and result are placed at the pins, and ``lmla_histogram`` at mid height
    * - range-minimum column
      - 90.9 um
-     - in each band a row of four macros with a 14.2 um street below it; the two macros of one copy face each other across a 12 um channel that holds their address drivers and read select
+     - in each band a row of four macros with a 14.2 um street below it. The two macros of one copy face each other across a 12 um channel that holds their address drivers and read select
    * - bank column, east
      - 60.7 um
-     - two columns of two banks, centred, with the 20 um spine between them; the banks face the spine, and the bank output registers sit at mid height in the spine
+     - two columns of two banks, centred, with the 20 um spine between them. The banks face the spine, and the bank output registers sit at mid height in the spine
    * - north strip
      - over the bank column
      - AHB slave, bridge, configuration
 
-The lane column width and the street height follow from the outline, with minimums of 40 um and 10 um. The range-minimum copies west of their channel are mirrored (MY) and those east of it are not. The banks are MY (upper west), R0 (upper east), R180 (lower west) and MX (lower east), so that every bank's pins face the spine and its read-data pins lie nearer mid height.
+The lane column width and the street height follow from the outline, with minimums of 40 um and 10 um. The range-minimum copies west of their channel are mirrored (MY) and those east of it are not. The banks are MY (upper west), R0 (upper east), R180 (lower west) and MX (lower east), so that the pins of each bank face the spine and its read-data pins lie nearer mid height.
 
-The 656 lane pins sit on the west edge on M4 at a pitch of 0.576 um, from north to south lane 0 to lane 3, and in each lane the hypothesis word (bit 0 first), its valid and ready, then the result word, its valid and ready. AHB, clocks, resets and scan are on the north edge, ``core_clk`` above the range-minimum column. Signals use M2 to M7, and M8 and M9 carry power.
+The 656 lane pins are placed on the west edge on M4 at a pitch of 0.576 um, lane 0 to lane 3 from north to south. In each lane the hypothesis word (bit 0 first) comes first, followed by its valid and ready, the result word, and the result valid and ready. AHB, clocks, resets and scan are on the north edge, ``core_clk`` above the range-minimum column. Signals use M2 to M7, and M8 and M9 carry power.
 
-The western banks block M1 to M4, so each lane's crossbar buses climb to M6 at the east end of the lane's street and cross the 20 um of bank there. Those M6 track ranges are kept clear of the trunk and of power vias. The worst crossing, from an upper bank to lane 3, is about 400 um, roughly 300 ps at the slow corner.
+The western banks block M1 to M4. The crossbar buses of each lane therefore climb to M6 at the east end of the lane's street and cross the 20 um of bank there. Those M6 track ranges are kept clear of the trunk and of power vias. The worst crossing, from an upper bank to lane 3, is about 400 um, roughly 300 ps at the slow corner.
 
 Manufacturability rules
 -----------------------
@@ -245,7 +247,7 @@ Manufacturability rules
 A script applies the rules from the installed kit at build time and keeps its output outside the repository.
 
 - Every fourth M6 and M7 track, counted from the first track at 0.016 um, is a routing blockage in the block and stays free in the LEF abstract (1,579 tracks on M6 and 881 on M7 in the trial outline). The M6 and M7 pitch is 0.064 um, so the free gap between two reserved tracks is 0.224 um, and any M6 or M7 wire wider than the minimum needs 0.072 um of spacing. The block therefore uses only minimum-width wire on M6 and M7.
-- Flops and cells with five or more signal pins get one site of placement padding on each side in every placement step.
+- Flops and cells with five or more signal pins get one site of placement padding on each side in each placement step.
 - Trunk nets, from the root to the clock gates' inputs, get a minimum routing layer of M6.
 
 The rule report reads the routed database and fails unless all three hold.
@@ -253,18 +255,18 @@ The rule report reads the routed database and fails unless all three hold.
 Power
 -----
 
-M1 and M2 carry the follow-pin rails. M5 straps of 0.12 um at a 5.12 um pitch cross the macros to reach their M4 supply pins. There are no M6 or M7 straps. M5 joins M8 through single-cut via stacks on the free tracks between reserved ones, about 3,050 per rail, whose M6 and M7 pads are minimum-width runs along the track. M8 straps of 1.6 um at a 5.632 um pitch and M9 straps of 1.6 um at a 20 um pitch form the mesh, and the block's supply pins are on M9. The limit is 3% of the supply, taking 3 mW for each bank and 2 mW for each range-minimum macro at full rate. Since the drop of the chip's own grid adds to the block's, the block keeps its share well under the limit.
+M1 and M2 carry the follow-pin rails. M5 straps of 0.12 um at a 5.12 um pitch cross the macros to reach their M4 supply pins. There are no M6 or M7 straps. M5 joins M8 through single-cut via stacks on the free tracks between reserved ones, about 3,050 per rail, whose M6 and M7 pads are minimum-width runs along the track. M8 straps of 1.6 um at a 5.632 um pitch and M9 straps of 1.6 um at a 20 um pitch form the mesh, and the block's supply pins are on M9. The limit is 3% of the supply, taking 3 mW for each bank and 2 mW for each range-minimum macro at full rate. Because the drop in the chip grid adds to that of the block, the block keeps its share well under the limit.
 
 Timing budget
 -------------
 
-The slow corner gives 1,176 ps less 35 ps of uncertainty, 5% derates and about 18 ps of scan-flop penalty. The fakerams have typical views only, so they take a 10% derate, and their 218 ps clock-to-output counts as 240 ps. A hypothesis input has about 640 ps from its pin to the intake register after its 470 ps input delay, and a result has about 600 ps from the result register's clock pin to its pin after its 530 ps output delay, so those registers sit within about 30 um of their pins. Hold is checked at the fast corner with 10 ps of uncertainty and a minimum port delay of zero. On AHB, 1.25 ns of input delay and 1.1 ns of output delay leave more than 1.1 ns inside the 2.5 ns period, and ``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` come from registers.
+The slow corner gives 1,176 ps less 35 ps of uncertainty, 5% derates and about 18 ps of scan-flop penalty. The fakerams have typical views only, so they take a 10% derate, and their 218 ps clock-to-output counts as 240 ps. A hypothesis input has about 640 ps from its pin to the intake register after its 470 ps input delay, and a result has about 600 ps from the result register's clock pin to its pin after its 530 ps output delay. Those registers are therefore placed within about 30 um of their pins. Hold is checked at the fast corner with 10 ps of uncertainty and a minimum port delay of zero. On AHB, 1.25 ns of input delay and 1.1 ns of output delay leave more than 1.1 ns inside the 2.5 ns period, and ``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` come from registers.
 
 Verification
 ------------
 
 The Python reference model (model/lmla_model.py) gives the bound, the table builders, the histogram and beam rule, and a cycle model of the crossbar with its credit loops. Its unit tests (``make model-test``) run in CI.
 
-Two Murphi models check the crossbar's ordering rules at two lanes and two banks (``make model``, about four minutes, outside CI). The message model (window 2, reorder 3, result 1) explored 5.2 million states and the pipeline model 0.73 million, with no error. Every rule broken on purpose in a scratch copy was caught, among them a second grant to one lane, which returns two words to one lane in one cycle. The pipeline model checks one lane in full and reduces the other to free choices, runs the merge in 2 cycles instead of 9 and leaves out the intake's skid register, because two full lanes did not finish in five minutes. At two lanes the fourth window entry is never reached.
+Two Murphi models check the crossbar's ordering rules at two lanes and two banks (``make model``, about four minutes, outside CI). The message model (window 2, reorder 3, result 1) explored 5.2 million states and the pipeline model 0.73 million, with no error. Each rule broken on purpose in a scratch copy was caught, among them a second grant to one lane, which returns two words to one lane in one cycle. The pipeline model checks one lane in full and reduces the other to free choices, runs the merge in 2 cycles instead of 9 and leaves out the intake's skid register, because two full lanes did not finish in five minutes. At two lanes the fourth window entry is not reached.
 
-The self-checking testbench ``lmla_tb`` loads the tables over AHB only, compares every result word with its own model and checks every bound against the exact minimum over the interval. Its twelve runs (design.json) are ``workload`` with three seeds, ``peak``, ``backpressure`` (which also holds the directed case of one lane whose two oldest words go to two free banks), ``frames`` with three seeds, ``ahb``, ``reset_core``, ``reset_fabric`` and ``reset_both``. Every run includes the root interval and intervals of 1, 2, 256, 257, 511 and 512 blocks. The workload run prints the sustained rate, and the peak run the peak rate and the latency.
+The self-checking testbench ``lmla_tb`` loads the tables over AHB only, compares each result word with a model built into the testbench and checks each bound against the exact minimum over the interval. Its twelve runs (design.json) are ``workload`` with three seeds, ``peak``, ``backpressure`` (which also holds the directed case of one lane whose two oldest words go to two free banks), ``frames`` with three seeds, ``ahb``, ``reset_core``, ``reset_fabric`` and ``reset_both``. Each run includes the root interval and intervals of 1, 2, 256, 257, 511 and 512 blocks. The workload run prints the sustained rate, and the peak run the peak rate and the latency.

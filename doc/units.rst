@@ -1,12 +1,12 @@
 LMLA unit interfaces
 ====================
 
-This note fixes the signals between the units, so that each unit can be written and tested alone. Ports and registers seen from outside are in interface.rst. Every signal here is on ``core_clk`` unless stated, and control registers are reset synchronously by the active-low ``rst_n`` that the reset synchronizer gives.
+The units of ``lmla`` are connected by the signals below, which are fixed so that each unit can be written and tested alone. Ports and registers seen from outside are in interface.rst. All signals here are on ``core_clk`` unless stated, and control registers are reset synchronously by the active-low ``rst_n`` from the reset synchronizer.
 
 Shared constants
 ----------------
 
-``rtl/lmla_pkg.sv`` holds them.
+The constants are defined in ``rtl/lmla_pkg.sv``, except ``BINS``, which is a parameter of ``rtl/lmla.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ Shared constants
      - 25
      - bound and beam
    * - ``BINS``
-     - 64
-     - parameter of ``lmla`` passed down to ``lmla_lane`` and ``lmla_histogram``
+     - 32
+     - passed down to ``lmla_lane``, ``lmla_histogram``, ``lmla_bound`` and ``lmla_ahb_slave``, whose defaults of 64 are not used
 
 Lane to crossbar
 ----------------
@@ -56,7 +56,7 @@ Lane to crossbar
      - description
    * - ``issue_valid``
      - lane
-     - a word enters the lane's issue window at this edge; register output
+     - a word enters the lane's issue window at this edge (register output)
    * - ``issue_node[12:0]``
      - lane
      - its node
@@ -65,7 +65,7 @@ Lane to crossbar
      - its reorder slot
    * - ``issue_credit``
      - crossbar
-     - one pulse for each window slot that frees; register output. The lane starts with ``WINDOW_DEPTH`` credits and spends one for each issue
+     - one pulse for each window slot that frees (register output). The lane starts with ``WINDOW_DEPTH`` credits and spends one for each issue
    * - ``ret_valid``
      - crossbar
      - a bank read for this lane is returned in this cycle, from the bank output register through the return mux
@@ -74,9 +74,9 @@ Lane to crossbar
      - the reorder slot that the word was issued with
    * - ``ret_entry[38:0]``
      - crossbar
-     - the reachability entry; the reorder buffer writes it at the end of the cycle
+     - the reachability entry, which the reorder buffer writes at the end of the cycle
 
-The crossbar keeps at most one grant per lane per cycle, so a lane never gets two returns in one cycle. Returns may come out of issue order. The lane allocates reorder slots in order and releases them in order.
+The crossbar makes at most one grant per lane per cycle, and a lane therefore gets at most one return in a cycle. Returns may come out of issue order. The lane allocates reorder slots in order and releases them in order.
 
 Configuration to crossbar
 -------------------------
@@ -89,19 +89,19 @@ Configuration to crossbar
      - description
    * - ``reach_req``
      - config
-     - one-cycle pulse: carry out a table access; only sent while run is clear and the pipeline is idle
+     - one-cycle pulse that starts a table access, sent only while run is clear and the pipeline is idle
    * - ``reach_write``
      - config
      - write (1) or read (0)
    * - ``reach_index[12:0]``
      - config
-     - node; bank ``index[1:0]``, address ``index[12:2]``
+     - node, with bank ``index[1:0]`` and address ``index[12:2]``
    * - ``reach_wdata[38:0]``
      - config
      - entry to write
    * - ``reach_done``
      - crossbar
-     - one-cycle pulse when the access has ended; ``reach_rdata`` is valid with it for a read
+     - one-cycle pulse when the access has ended. For a read, ``reach_rdata`` is valid with it
    * - ``reach_rdata[38:0]``
      - crossbar
      - entry read
@@ -129,19 +129,19 @@ Configuration and histogram to lanes
      - beam in force, compared with each bound
    * - ``frame_done``
      - histogram
-     - one-cycle pulse when the next frame's beam has been set; every lane ends its eof hold
+     - one-cycle pulse when the beam of the next frame has been set, which ends the eof hold of each lane
    * - ``rmin_req``
      - config
-     - one-cycle pulse to every lane: carry out a range-minimum table access
+     - one-cycle pulse to all lanes that starts a range-minimum table access
    * - ``rmin_write``, ``rmin_index[8:0]``, ``rmin_wdata[125:0]``
      - config
-     - write (1) or read (0), block, word. A write goes to both copies of every lane
+     - write (1) or read (0), block, word. A write goes to both copies in each lane
    * - ``rmin_copy[2:0]``
      - config
-     - for a read: lane in 2:1, copy in 0 (0 low end, 1 high end)
+     - for a read, the lane in 2:1 and the copy in 0 (0 low end, 1 high end)
    * - ``rmin_done``, ``rmin_rdata[125:0]``
      - lane
-     - every lane answers in the same cycle, two cycles after the request; the configuration block waits for the lane that ``rmin_copy`` selects and takes its data
+     - all lanes answer in the same cycle, two cycles after the request. The configuration block waits for the lane that ``rmin_copy`` selects and takes its data
    * - ``lane_idle``
      - lane
      - nothing in the lane's intake, reorder buffer, back end or result buffer
@@ -157,7 +157,7 @@ Lanes to histogram
      - description
    * - ``bin_valid``
      - lane
-     - a result has passed the bin stage; register output
+     - a result has passed the bin stage (register output)
    * - ``bin_index[$clog2(BINS)-1:0]``
      - lane
      - ``min(bound >> bin_shift, BINS - 1)``
@@ -183,19 +183,19 @@ The bridge carries one request at a time from ``lmla_ahb_slave`` on ``ahb_hclk``
      - description
    * - ``fabric_send``
      - fabric
-     - one-cycle pulse from the slave: a core-domain access starts
+     - one-cycle pulse from the slave that starts a core-domain access
    * - ``fabric_write``, ``fabric_addr[17:2]``, ``fabric_wdata[127:0]``
      - fabric
-     - the slave's own address, write-data and staging registers, held stable until the answer; the bridge keeps no copy
+     - the address, write-data and staging registers of the slave, held stable until the answer. The bridge keeps no copy
    * - ``fabric_busy``, ``fabric_error``, ``fabric_rdata[31:0]``
      - fabric
-     - a request is in flight; the answer
+     - a request in flight (``fabric_busy``) and the answer
    * - ``link_ready``
      - fabric
-     - both sides of the bridge are out of reset; until then the slave answers core-domain accesses ERROR
+     - both sides of the bridge are out of reset. Until then the slave answers core-domain accesses ERROR
    * - ``req_valid``, ``req_write``, ``req_addr[17:2]``, ``req_wdata[127:0]``
      - core
-     - a request, held until ``rsp_valid``; ``req_wdata`` is the whole staged entry for a table write
+     - a request, held until ``rsp_valid``. For a table write ``req_wdata`` is the whole staged entry
    * - ``rsp_valid``, ``rsp_error``, ``rsp_rdata[31:0]``
      - core
-     - the answer, one cycle
+     - the answer, valid for one cycle
