@@ -30,7 +30,8 @@ report_corner_slack "Routed database, extracted"
 # resistance as sign-off's. The cells present before the round are locked
 # while new and resized ones are legalized, so that only their neighbourhood
 # changes. The nets of every cell that was added, resized or moved lose their
-# wires, and flow/eco_route.py routes them in place.
+# wires here; flow/eco_route.tcl then routes the whole block again from the
+# guides.
 set before [cell_state]
 global_route -start_incremental
 
@@ -42,7 +43,11 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 8
+# The new buffers' nets have no parasitics while the repair runs (EST-0027),
+# and in run R3 a repair that reached +8.0 ps at a margin of 8 ps gave +3.5 ps
+# at sign-off's fast corner once they were routed. The margin of 12 ps covers
+# that 4.5 ps and the small changes of a second detailed route.
+repair_timing -hold -hold_margin 12
 set after [cell_state]
 
 set changed {}
@@ -96,8 +101,7 @@ if {[file exists $reports/eco_congestion.rpt]} {
   error "ECO global route left overflow, see $reports/eco_congestion.rpt"
 }
 
-# The routing stage (flow/eco_route.py) takes the touched nets and the
-# placed cells from these lists.
+# The touched nets and the placed cells, as the round's record.
 set list [open $::env(FLOW_BUILD)/eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $list $name

@@ -45,7 +45,7 @@ $(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_CORN
 $(eval $(call content_stamp,route_global,$(FLOW_BUILD)/cts.odb flow/route_global.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/route_global.odb flow/route.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,eco_repair,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/eco_placed.odb $(FLOW_BUILD)/eco_nets.txt $(FLOW_BUILD)/eco_cells.txt flow/eco_route.py flow/eco_timing.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/eco_placed.odb flow/eco_route.tcl flow/trunk_procs.tcl flow/eco_timing.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,picture,$(FLOW_BUILD)/place.odb flow/picture.py))
 
 # SYNTHESIS
@@ -85,24 +85,13 @@ $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb ;
 
 # ECO
 # Repair on the routed database (flow/eco.tcl), then a detailed route of the
-# touched nets alone (flow/eco_route.py), then extraction and timing.
+# whole block from the updated guides (flow/eco_route.tcl), then extraction
+# and timing (flow/eco_timing.tcl).
 $(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/stamps/eco_repair.sha256
 	$(call FLOW_OPENROAD,eco)
 
-$(FLOW_BUILD)/eco_nets.txt $(FLOW_BUILD)/eco_cells.txt: $(FLOW_BUILD)/eco_placed.odb ;
-
-# Status 3 asks for another round with the held nets that blocked this one.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
-	rm -f $(FLOW_BUILD)/eco_nets_extra.txt
-	@for round in 1 2 3; do \
-	  FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-	    env time -f "eco_route round $$round: %e s, peak %M kB" \
-	    openroad -python -exit -threads $(FLOW_THREADS) flow/eco_route.py \
-	    > $(FLOW_BUILD)/eco_route_$$round.log 2>&1; status=$$?; \
-	  grep -E "^(Nets|Cells|Held|[0-9]+ (nets|violations))|eco_route" $(FLOW_BUILD)/eco_route_$$round.log; \
-	  [ $$status -eq 3 ] || break; \
-	done; \
-	[ $$status -eq 0 ] || { tail -30 $(FLOW_BUILD)/eco_route_$$round.log; exit 1; }
+	$(call FLOW_OPENROAD,eco_route)
 	$(call FLOW_OPENROAD,eco_timing)
 
 # LAYOUT PICTURE
