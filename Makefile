@@ -40,8 +40,12 @@ scan-flush-final: final
 # and the target fails if any of them does.
 SIGNOFF_OWN_CHECKS := check-floorplan rule-report check-final port-skew reset-x scan-flush-final check-views
 
+# SIGNOFF_FLAGS="--release --record" gives the release run, which writes its
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lmla
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lmla
 
 # Sign-off's drc judges a sample of the die's windows in each run. Each seed
 # draws another sample, three at a time side by side, and scripts/drc_windows
