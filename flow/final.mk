@@ -7,7 +7,7 @@ FINAL_PYTHON := $(or $(PYTHON_EXE),python3)
 # sign-off takes them as black boxes with their LEF pins.
 FINAL_BLACK_BOXES := fakeram7_2048x39 fakeram_256x128
 
-.PHONY: final gds
+.PHONY: final gds final-picture
 
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -43,3 +43,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.sha256
 	  --black-box $(FINAL_BLACK_BOXES) \
 	  > $(FLOW_BUILD)/gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/gds.log; exit 1; }; \
 	  tail -3 $(FLOW_BUILD)/gds.log
+
+# ROUTED PICTURE
+# Signal wire density over the macros, as committed in runs/.
+final-picture: $(FLOW_BUILD)/final.png
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/route_picture.py
+	openroad -python -exit flow/route_picture.py $< $@ > $(FLOW_BUILD)/final_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/final_picture.log; exit 1; }
+	tail -2 $(FLOW_BUILD)/final_picture.log | head -1
