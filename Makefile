@@ -40,8 +40,9 @@ scan-flush-final: final
 # and the target fails if any of them does.
 SIGNOFF_OWN_CHECKS := check-floorplan rule-report check-final port-skew reset-x scan-flush-final check-views
 
-# SIGNOFF_FLAGS="--release --record" gives the release run, which writes its
-# figures to runs/signoff.csv.
+# A release takes two runs, because --release compares the figures with
+# runs/signoff.csv and may not write them: SIGNOFF_FLAGS=--record first, the
+# record committed, then SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
 signoff-run: gds

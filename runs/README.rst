@@ -90,6 +90,17 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 72,962 placed
      - 85,747
 
+   * - R5
+     - c936f6a (R3's routed database; pending emptied at ca8db16)
+     - ECO with a full detailed route, fill and GDS, full sign-off run
+     - +7.6 (sign-off, SS)
+     - 0
+     - +11.8 SS, +8.8 TT, +5.3 FF
+     - 0
+     - 0 router violations after the ECO (sign-off routing); DRC deck 0 markers in 184 of 920 windows; LVS passed
+     - 73,397 placed
+     - 85,747
+
 runs/signoff.csv holds the main figures of the last full sign-off run. It is written by ``signoff run signoff/lmla.toml --record`` and compared by the check ``record`` in later runs.
 
 Records:
@@ -102,3 +113,4 @@ Records:
 - r2_first_full_pass.rst: scripted clock trunks, routing, the stopped ECO, fill, GDS and the first full sign-off run
 - b2_mutants.rst: bench tests for the mutation survivors of R2, and why three of them change no output
 - r3_closure.rst: causes and fixes of R2's misses (hold, slew, trunk layers, SRAM branches, names, shift constraints), the ECO route of touched nets alone, and R3's sign-off
+- r5_eco_reroute.rst: the ECO stage with a full detailed route, which cleared R3's routing and DRC misses, R5's sign-off and its DRC draws
