@@ -3,7 +3,7 @@ LMLA integration notes
 
 LMLA goes into the chip as the hard block ``lmla``, one flat routed ASAP7 macro with the lane pins on its west edge and every other signal pin on its north edge. The chip can route over it on every fourth M6 and M7 track, and it shares the 3% IR-drop limit with the chip grid. Ports, registers and the behaviour at the boundary are specified in interface.rst and are not repeated here.
 
-The figures in this note come from the routed run R3 (runs/r3_closure.rst), its sign-off and the views written from it in build/flow/views. R3 meets timing and slew at sign-off but is not signed off, because its ECO route left 571 router violations and 310 DRC markers that are still open (signoff/pending). The hand-off run will replace the R3 figures, which are therefore kept in tables that name their run and source.
+The figures in this note come from run R5 (runs/r5_eco_reroute.rst), its sign-off and the views written from it in build/flow/views. Run R6 rebuilt R5 from a clean checkout with the same views and figures, and its sign-off run passed (runs/r6_release.rst).
 
 Outline and pins
 ----------------
@@ -45,7 +45,7 @@ From north to south the west edge carries lane 0, 1, 2 and 3, with 164 pins for 
 - ``hypL_data`` bit 0 to bit 95, then ``hypL_valid`` and ``hypL_ready``
 - ``resL_data`` bit 0 to bit 63, then ``resL_valid`` and ``resL_ready``
 
-This is the order of the search core's port list (plan.rst, Floorplan). flow/pins.tcl places the pins in that order, and scripts/check_views.tcl checks it in the LEF, where R3 has all 656 west pins in order.
+This is the order of the search core's port list (plan.rst, Floorplan). flow/pins.tcl places the pins in that order, and scripts/check_views.tcl checks it in the LEF, where R5 has all 656 west pins in order.
 
 Routing layers and reserved tracks
 ----------------------------------
@@ -72,16 +72,16 @@ Every fourth M6 and M7 track of the block's track grid is reserved for chip wire
 
 Around each reserved track the abstract leaves a free band of 0.096 um, which is the 0.032 um wire with 0.032 um of spacing on each side. The rest of M6 and M7 is obstructed. A chip wire on a reserved track must have the minimum width of 0.032 um, because a wider M6 or M7 wire needs 0.072 um of spacing. The obstructions between the bands carry ``DESIGNRULEWIDTH 0.032`` so that the chip router spaces to them as to minimum-width wire and does not treat them as wide metal.
 
-In R3 the rule report found none of the block's 49,543 M6 and M7 shapes on a reserved track, and the views check found all 1,543 M6 and 861 M7 reserved tracks free in the LEF.
+In R5 the rule report found none of the block's 47,022 M6 and M7 shapes on a reserved track, and the views check found all 1,543 M6 and 861 M7 reserved tracks free in the LEF.
 
 Power
 -----
 
 Each supply pin is a set of 11 vertical M9 straps, 1.6 um wide, that run almost the full height of the block (from y 1.071 um). The left edges of the ``VSS`` straps start at x 5.28 um and those of the ``VDD`` straps at x 15.28 um, and each set repeats every 20 um. Below them are M8 straps of 1.6 um every 5.632 um, M5 straps down to the macros' supply pins and the M1 and M2 rails. There are no M6 or M7 straps, and the via stacks from M5 to M8 sit on the free tracks between reserved ones (plan.rst, Power).
 
-The limit of 3% static IR drop per rail applies to the block and the chip grid together, since their drops add. Sign-off's IR check of R3 held each rail at its supply over all 11 of its M9 straps and loaded the grid with the workload's power at the typical corner, 101.0 mW at 0.70 V.
+The limit of 3% static IR drop per rail applies to the block and the chip grid together, since their drops add. Sign-off's IR check of R5 held each rail at its supply over all 11 of its M9 straps and loaded the grid with the workload's power at the typical corner, 101.0 mW at 0.70 V.
 
-.. list-table:: Static IR drop, run R3 (sign-off ir)
+.. list-table:: Static IR drop, run R5 (sign-off ir)
    :header-rows: 1
 
    * - rail
@@ -89,9 +89,9 @@ The limit of 3% static IR drop per rail applies to the block and the chip grid t
      - share of the 3% limit
      - left to the levels above
    * - ``VDD``
-     - 0.684% (4.79 mV)
+     - 0.685% (4.80 mV)
      - 23%
-     - 2.316% (16.2 mV)
+     - 2.315% (16.2 mV)
    * - ``VSS``
      - 0.660% (4.62 mV)
      - 22%
@@ -106,7 +106,7 @@ Clocks
 
 The port budgets of func.sdc (470 ps at the lane inputs, 530 ps at the lane outputs, 1.25 ns and 1.1 ns on AHB, all with a minimum of 0) are counted from the mean clock arrival over the block's registers. The chip's clock tree must therefore align the search core's clock and the fabric clock with that mean, and not with the earliest or the latest clock pin.
 
-.. list-table:: Clock figures of run R3 (ps)
+.. list-table:: Clock figures of run R5 (ps)
    :header-rows: 1
 
    * - figure
@@ -115,49 +115,49 @@ The port budgets of func.sdc (470 ps at the lane inputs, 530 ps at the lane outp
      - FF
      - source
    * - ``core_clk`` clock-tree arcs of the model, min to max
-     - 328.5 to 446.9
-     - 253.0 to 343.6
-     - 210.9 to 288.4
+     - 328.9 to 447.4
+     - 253.3 to 343.7
+     - 211.1 to 288.4
      - lmla_slow.lib, lmla_typical.lib, lmla_fast.lib
    * - ``core_clk`` mean arrival over 10,401 registers
-     - 451.5
-     - 343.5
-     - 283.0
+     - 452.2
+     - 344.1
+     - 283.5
      - port_skew.tcl
    * - ``core_clk`` register arrivals
-     - 392.6 to 490.9
-     - 294.6 to 370.0
-     - 240.2 to 305.3
+     - 393.0 to 491.4
+     - 294.8 to 370.1
+     - 240.4 to 305.4
      - port_skew.tcl
    * - ``core_clk`` 693 port registers against the mean
-     - -39.3 to +33.2
-     - -25.7 to +26.2
-     - -18.1 to +22.0
+     - -39.5 to +33.0
+     - -25.9 to +26.0
+     - -18.3 to +21.8
      - port_skew.tcl
    * - ``ahb_hclk`` clock-tree arcs of the model, min to max
-     - 188.8 to 212.2
-     - 146.0 to 162.1
-     - 121.0 to 133.8
+     - 188.9 to 213.4
+     - 146.1 to 162.3
+     - 121.1 to 134.0
      - lmla_slow.lib, lmla_typical.lib, lmla_fast.lib
    * - ``ahb_hclk`` mean arrival over 230 registers
-     - 248.8
-     - 185.5
-     - 149.1
+     - 249.4
+     - 186.0
+     - 149.6
      - port_skew.tcl
    * - ``ahb_hclk`` register arrivals
-     - 242.3 to 260.0
-     - 180.7 to 192.5
-     - 145.4 to 154.7
+     - 242.4 to 261.1
+     - 180.8 to 192.7
+     - 145.5 to 155.0
      - port_skew.tcl
    * - ``ahb_hclk`` 218 port registers against the mean
-     - -6.5 to +11.2
-     - -4.8 to +7.0
-     - -3.7 to +5.6
+     - -7.0 to +11.8
+     - -5.2 to +6.7
+     - -4.1 to +5.4
      - port_skew.tcl
    * - mean rising clock-to-output of the model, 274 arcs
-     - 551.6
-     - 415.8
-     - 339.4
+     - 552.6
+     - 416.7
+     - 340.3
      - check_views.tcl
 
 ``make views`` writes the models, and ``make port-skew`` and ``make check-views`` print the other rows. The two kinds of figure are measured differently:
@@ -165,7 +165,7 @@ The port budgets of func.sdc (470 ps at the lane inputs, 530 ps at the lane outp
 - The model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge) span the earliest to the latest clock pin of the clock, SRAM clock pins included. flow/views/liberty.tcl writes them from a port without a driving cell, and they carry none of the block's 5% derates.
 - scripts/port_skew.tcl takes each register's arrival midway between its early and late arrival, with the BUFx2 driver of func.sdc on the clock pin. Its figures therefore include the delay that this driver adds and leave out the SRAM clock pins.
 
-Port registers must be clocked within 58.8 ps of the ``core_clk`` mean and within 125 ps of the ``ahb_hclk`` mean (5% of the period), and R3 meets both limits at all three corners.
+Port registers must be clocked within 58.8 ps of the ``core_clk`` mean and within 125 ps of the ``ahb_hclk`` mean (5% of the period), and R5 meets both limits at all three corners.
 
 Resets
 ------
@@ -187,7 +187,7 @@ Both resets are active low and are asserted asynchronously. ``core_rst_n`` can a
 
 Each of the four reset synchronizers asserts at once and releases after two edges of its clock, and two register stages follow it. The AHB slave's address-phase and response registers also take ``ahb_hresetn`` directly as a synchronous reset, so that an access in the first cycle after the release is captured and held in wait states.
 
-The lane handshakes ``hypL_ready`` and ``resL_valid`` go low as soon as ``core_rst_n`` falls, without a clock edge. After the release ``hypL_ready`` stays low until software sets run. Core-domain AHB accesses are answered ERROR until both sides of the bridge are out of reset (interface.rst, Where requests meet). Boot software must therefore expect an ERROR right after either reset. In the four-state reset simulation of the R3 netlist (scripts/reset_x) all ten control outputs, the eight lane handshakes with ``ahb_hreadyout`` and ``ahb_hresp``, were known within one clock edge of the assertion and after the release.
+The lane handshakes ``hypL_ready`` and ``resL_valid`` go low as soon as ``core_rst_n`` falls, without a clock edge. After the release ``hypL_ready`` stays low until software sets run. Core-domain AHB accesses are answered ERROR until both sides of the bridge are out of reset (interface.rst, Where requests meet). Boot software must therefore expect an ERROR right after either reset. In the four-state reset simulation of the R5 netlist (scripts/reset_x) all ten control outputs, the eight lane handshakes with ``ahb_hreadyout`` and ``ahb_hresp``, were known within one clock edge of the assertion and after the release.
 
 Test
 ----
@@ -215,7 +215,7 @@ The test ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7
 
 The block has full scan in 8 chains of SDFHx1 flops, 10,619 in all. Chains 0 to 2 hold 1,328 flops and chains 3 to 7 hold 1,327. Every chain starts and ends on ``core_clk`` flops, and the 224 ``ahb_hclk`` flops sit inside chain 0 between two lockup latches. Ten flops stay out of the chains, which are the eight flops with an asynchronous reset in the reset synchronizers and the first stage of each bridge synchronizer. SDFHx1 has only an inverting output, and a chain of odd length ends in an inverter. ``scan_out[i]`` therefore repeats ``scan_in[i]`` in all eight chains. Clock gates take ``scan_en`` on their test enable and open in shift, and ``test_mode`` holds the reset synchronizers inactive.
 
-In shift the tester drives both clock pins from one 100 MHz source, and lmla_shift.sdc times the two clocks as synchronous. The lockup latches pass each bit half a period after its launching edge, so the two chain crossings between the trees meet hold by about 4.8 ns although the insertion delays differ by about 200 ps at SS. Three hold-only exceptions remain, each on D pins that ``scan_en`` deselects in shift, with its reason in the SDC. The shift SDC gives the tester 2.5 ns on each side of the block, a quarter of the period, counted from the mean ``core_clk`` arrival. R3 has +4,625.7 ps of shift setup slack at SS and meets shift hold at all three corners (+3.5 ps at FF), and the scan flush on its final database passed on all 8 chains.
+In shift the tester drives both clock pins from one 100 MHz source, and lmla_shift.sdc times the two clocks as synchronous. The lockup latches pass each bit half a period after its launching edge, so the two chain crossings between the trees meet hold by about 4.8 ns although the insertion delays differ by about 200 ps at SS. Three hold-only exceptions remain, each on D pins that ``scan_en`` deselects in shift, with its reason in the SDC. The shift SDC gives the tester 2.5 ns on each side of the block, a quarter of the period, counted from the mean ``core_clk`` arrival. R5 has +4,624.0 ps of shift setup slack at SS and meets shift hold at all three corners (+5.3 ps at FF), and the scan flush on its final database passed on all 8 chains.
 
 Only function and shift are constrained. Capture, with ``scan_en`` low and ``test_mode`` high, is not timed, and the hand-off holds no test patterns.
 
@@ -263,9 +263,9 @@ What the views leave out
 - One extraction with the kit's rules serves all three corners, and sign-off reports the same 93.8 pF of wire capacitance at SS, TT and FF.
 - The Liberty models describe function mode only, with ``scan_en`` and ``test_mode`` held low. Those two pins have no arcs, and there is no shift model. Shift timing at chip level needs lmla.v, lmla.spef and lmla_shift.sdc.
 - ``core_rst_n`` has only setup arcs in the models. Its action on the lane handshakes without a clock edge is not modelled.
-- The models hold only the boundary paths. R3 has no internal hold or slew miss at sign-off (worst hold +3.5 ps at FF, no pin over the slew limit). Nor do the views show that its routing is still open. The ECO route left 571 router violations on M2 to M4 between the nets it routed and the nets it held, and the DRC deck found 310 markers on the same wiring in its sample. Both stand open in signoff/pending.
+- The models hold only the boundary paths. R5 has no internal hold or slew miss at sign-off (worst hold +5.3 ps at FF, no pin over the slew limit, the worst at 319.5 ps against 320 ps at FF), and its routing has no router or DRC violation.
 - The IR drop is static. No dynamic drop was analysed.
-- The GDS contains the two fakeram masters as empty cells, because the kit has no layout for them. Sign-off's DRC deck judged 184 of the die's 920 windows, and LVS traces metal and vias to the cells' pins without extracting devices.
+- The GDS contains the two fakeram masters as empty cells, because the kit has no layout for them. Sign-off's DRC deck judges 184 of the die's 920 windows in a run, and with three further draws 328 windows have been judged on this layout, all clean. LVS traces metal and vias to the cells' pins without extracting devices.
 
 Hand-off files
 --------------

@@ -48,7 +48,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.sha256
 # Signal wire density over the macros, as committed in runs/.
 final-picture: $(FLOW_BUILD)/final.png
 
-$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/route_picture.py
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/route_picture.py flow/png_image.py
 	openroad -python -exit flow/route_picture.py $< $@ > $(FLOW_BUILD)/final_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/final_picture.log; exit 1; }
 	tail -2 $(FLOW_BUILD)/final_picture.log | head -1

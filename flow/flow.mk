@@ -46,7 +46,7 @@ $(eval $(call content_stamp,route_global,$(FLOW_BUILD)/cts.odb flow/route_global
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/route_global.odb flow/route.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,eco_repair,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/eco_placed.odb flow/eco_route.tcl flow/trunk_procs.tcl flow/eco_timing.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,picture,$(FLOW_BUILD)/place.odb flow/picture.py))
+$(eval $(call content_stamp,picture,$(FLOW_BUILD)/place.odb flow/picture.py flow/png_image.py))
 
 # SYNTHESIS
 FLOW_WORK := $(abspath $(FLOW_BUILD))

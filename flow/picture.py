@@ -1,9 +1,10 @@
 import os
-import struct
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png  # noqa: E402
 
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
@@ -51,16 +52,4 @@ for bterm in block.getBTerms():
             fill(box, (210, 30, 30), 1)
 
 # PNG
-raw = b"".join(b"\x00" + bytes(pixels[y * width_px * 3:(y + 1) * width_px * 3]) for y in range(height_px))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-
-with open(sys.argv[2], "wb") as image:
-    image.write(b"\x89PNG\r\n\x1a\n")
-    image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0)))
-    image.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    image.write(chunk(b"IEND", b""))
-print(f"{sys.argv[2]}: {width_px} x {height_px} px")
+write_png(sys.argv[2], width_px, height_px, pixels)
