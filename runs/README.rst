@@ -101,7 +101,18 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 73,397 placed
      - 85,747
 
-runs/signoff.csv holds the main figures of the last full sign-off run. It is written by ``signoff run signoff/lmla.toml --record`` and compared by the check ``record`` in later runs.
+   * - R6
+     - ca8db16 (clean checkout, every stage rebuilt)
+     - full rebuild, record and release sign-off runs
+     - +7.6 (sign-off, SS)
+     - 0
+     - +11.8 SS, +8.8 TT, +5.3 FF
+     - 0
+     - 0 router violations; DRC deck 0 markers in 184 of 920 windows; LVS passed; SIGNOFF PASS
+     - 73,397 placed
+     - 85,747
+
+runs/signoff.csv holds the main figures of the last record run. It is written by ``signoff run signoff/lmla.toml --record`` (R6's record run) and compared by the check ``record`` in later runs and by the release run.
 
 Records:
 
@@ -114,3 +125,4 @@ Records:
 - b2_mutants.rst: bench tests for the mutation survivors of R2, and why three of them change no output
 - r3_closure.rst: causes and fixes of R2's misses (hold, slew, trunk layers, SRAM branches, names, shift constraints), the ECO route of touched nets alone, and R3's sign-off
 - r5_eco_reroute.rst: the ECO stage with a full detailed route, which cleared R3's routing and DRC misses, R5's sign-off and its DRC draws
+- r6_release.rst: the rebuild from a clean checkout, its record run (SIGNOFF PASS) and the release run

@@ -2,39 +2,54 @@
 
 LMLA is the language-model lookahead unit of a large-vocabulary speech decoder chip. It takes up to four hypotheses per cycle from the search core, looks up each node's word-label interval in an 8,192-entry reachability map, fetches the minimum pushed unigram weight over the interval from range-minimum tables, and returns an admissible bound with a prune flag. It is built flat in ASAP7 at 850 MHz as the block `lmla`: about 62,000 cells, four fakeram7_2048x39 and sixteen fakeram_256x128 macros.
 
-![Routed run R3](runs/r3_route.png)
+![Routed run R5](runs/r5_route.png)
 
-The picture is the routed run R3 after its ECO (cells and macros, no wires): lane column on the west with the 656 lane pins, four bands of range-minimum macros with their channels and streets, and the bank column with the crossbar spine on the east.
+The picture is the final database of run R5, drawn by flow/route_picture.py: signal wire density on M2 to M7 (full red at half of the tracks) over the macros in grey. The lane column with its 656 pins is on the west, the four bands of range-minimum macros with the two channels where the lanes' table reads cross are in the middle, and the four reachability banks are on the east.
 
 The specification is in doc/: plan.rst (architecture, floorplan, clocking, budgets), interface.rst (ports, registers, behaviour), units.rst (signals between units), design_review.rst, and integration.rst for the chip team.
 
 ## Status
 
-Not signed off. Run R3 (runs/r3_closure.rst) closed R2's timing, slew and rule-report misses: `signoff run` passes slack in both modes at SS, TT and FF and passes electrical. Its ECO stage, which routes only the nets that it touches, left 571 router violations and 310 DRC markers between the new routes and the wiring that it held, so the run's verdict was SIGNOFF FAIL with routing and drc failed (26 checks passed). Both are listed in signoff/pending with that cause. A trial with a wider ECO release (R4 in the same record) made both worse and missed setup by 5.4 ps, so R3 remains the best routed database. The project's own checks all pass on R3.
+Signed off and released as 1.0 (below). Run R6 rebuilt the block from a clean checkout of commit ca8db16 with `make signoff`, and `signoff run signoff/lmla.toml --record` on that build gave SIGNOFF PASS (28 checks passed, 5 not applicable) with signoff/pending empty. The release run with `--release` then passed as well. Every own check passed on it: rule report, floorplan and final checks, port-register skew at SS, TT and FF, the four-state reset simulation, the scan flush on the final netlist and the views check. R6 equals run R5 of the work tree (commit c936f6a) in every view and figure but for the mutation score (runs/r6_release.rst).
+
+R5 closed the last misses of R3 by routing the whole block again after the ECO repair (runs/r5_eco_reroute.rst). Its predecessors are recorded in runs/README.rst.
+
+Open and weak points:
+
+- The ECO stage locks every cell that the repair did not add or resize, but it routes every net again from the kept guides (about 48 minutes). Routing only the touched nets, with the rest held as special wiring, left sign-off rule violations in R3 and in the R4 trial, so no ECO that keeps the other nets' wires is in the flow.
+- The DRC deck samples windows. 328 of the die's 920 windows have been judged on this layout, all clean, and 592 have not.
+- Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
+- Hold at FF is +5.3 ps and the worst slew pin is 0.5 ps under its limit at FF, so small changes near those paths need a new check.
+- The prover decides mutant 24 (crossbar priority compare) within its CPU limit in some runs and not in others. It counted as a survivor in R5's run.
+- The locked limits give 96,000 planned cells, where the requirements plan about 48,000. The size check passes on either figure (57,692 cells without buffers and ties).
+
+## Release 1.0
+
+Release 1.0 of `lmla` is the layout that commit ca8db16 builds. One `make signoff` from a clean checkout of ca8db16 rebuilt every stage and every view (run R6), and its views and figures match this README and run R5. On that build, `signoff run signoff/lmla.toml --record` gave SIGNOFF PASS (runs/signoff.csv, commit a45e1a8), and `signoff run signoff/lmla.toml --release` gave SIGNOFF PASS with 29 checks passed and 5 not applicable. The commits after ca8db16 change only documents, records, comments in the Makefile and the picture scripts. The hand-off files and their checksums are in build/flow/views/manifest.txt, written by `make views-manifest` (doc/integration.rst, Hand-off files).
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps setup uncertainty | +8.1 ps worst setup slack (fakeram paths from typical views, estimate) | sign-off, R3, fe57760 |
-| hold at SS, TT and FF, 10 ps uncertainty | no violation | +5.4 ps at SS, +4.9 ps at TT, +3.5 ps at FF | sign-off, R3, fe57760 |
-| slew, capacitance | Liberty's limits | no pin over | sign-off electrical, R3, fe57760 |
-| port-register clock arrival | within 58.8 ps of the mean | -39.3 to +33.2 ps at SS, -18.1 to +22.0 ps at FF | own port-skew check, R3, fe57760 |
-| latency, no bank conflicts | at most 13 cycles | 10 | bench `peak`, sign-off bench, R3 |
-| peak rate, conflict-free | 4 per cycle | 4.000 | bench `peak`, sign-off bench, R3 |
-| sustained rate, uniformly random nodes | at least 2.5 per cycle | 2.882 | bench `workload` seed 1, sign-off bench, R3 |
-| bounds admissible | every bound | every result of the twelve runs checked, on the RTL and both netlists | sign-off bench and gatesim, R3 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | sign-off coverage, R3 |
-| mutants | 26 of 30 and 14 of 20 caught | 100% and 85.0% caught, 3 survivors that change no output (runs/b2_mutants.rst) | sign-off mutants, R3 |
-| starting utilization | 52% | 52.0% (core 218.268 x 392.850 um) | R3, fe57760 |
-| die area | at most 87,072 um2 | 87,071 um2 | sign-off goals, R3 |
-| SLVT share | at most 35% of cells | 8.2% of 72,962 placed cells | own final check, R3 |
-| size | about 48,000 cells planned | 62,128 synthesized | sign-off size, R3 |
-| scan | 8 chains within 10% | 8 chains of 1,327 to 1,328 flops, 2 lockup latches; flush passes on the final netlist | R3 |
-| global-route overflow | none | 0 | R3 |
-| router violations, routing check | none | 0 after the detailed route; 571 after the ECO (pending) | R3, fe57760 |
-| DRC deck, LVS | clean | DRC 310 markers in 184 of 920 windows (pending); LVS passes | sign-off, R3 |
-| static IR drop | at most 3% per rail | 0.684% (estimate: fakeram power from typical Liberty) | sign-off ir, R3 |
-| power at the workload | | 101.0 mW (estimate, 92.4 mW of it fakeram Liberty power) | sign-off power, R3 |
-| rule report | clean | clean: no trunk wire below M6 away from pins on 141 trunk nets, padding and reserved tracks clean | own rule report, R3 |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps setup uncertainty | +7.6 ps worst setup slack (fakeram paths from typical views, estimate) | sign-off slack, R6, ca8db16 |
+| hold at SS, TT and FF, 10 ps uncertainty | no violation | +11.8 ps at SS, +8.8 ps at TT, +5.3 ps at FF | sign-off slack, R6, ca8db16 |
+| slew, capacitance | Liberty's limits | no pin over (worst slew 319.5 ps at FF against 320 ps) | sign-off electrical, R6, ca8db16 |
+| port-register clock arrival | within 58.8 ps of the mean | -39.5 to +33.0 ps at SS, -18.3 to +21.8 ps at FF | own port-skew check, R6, ca8db16 |
+| latency, no bank conflicts | at most 13 cycles | 10 | sign-off bench, R6, ca8db16 |
+| peak rate, conflict-free | 4 per cycle | 4.000 | sign-off bench, R6, ca8db16 |
+| sustained rate, uniformly random nodes | at least 2.5 per cycle | 2.882 | sign-off bench (workload, seed 1), R6, ca8db16 |
+| bounds admissible | every bound | every result of the twelve runs checked, on the RTL and both netlists | sign-off bench and gatesim, R6, ca8db16 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | sign-off coverage, R6, ca8db16 |
+| mutants | 26 of 30 and 14 of 20 caught | 100% and 85.0% caught, 3 control survivors that change no output (runs/b2_mutants.rst) | sign-off mutants, R6, ca8db16 |
+| starting utilization | 52% | 52.0% (core 218.268 x 392.850 um) | own floorplan check, R6, ca8db16 |
+| die area | at most 87,072 um2 | 87,071 um2 | sign-off goals, R6, ca8db16 |
+| SLVT share | at most 35% of cells | 8.1% of 73,397 placed cells | own final check, R6, ca8db16 |
+| size | about 48,000 cells planned | 62,128 synthesized | sign-off size, R6, ca8db16 |
+| scan | 8 chains within 10% | 8 chains of 1,327 to 1,328 flops, 2 lockup latches; flush passes on the final netlist | own checks, R6, ca8db16 |
+| global-route overflow | none | 0 | flow, R6, ca8db16 |
+| router violations, routing check | none | 0 | sign-off routing, R6, ca8db16 |
+| DRC deck, LVS | clean | DRC 0 markers in each run's 184 windows, 328 of the 920 windows judged over R5's run and three draws; LVS passes | sign-off drc and lvs, R6, ca8db16, and R5's draws |
+| static IR drop | at most 3% per rail | 0.685% (estimate: fakeram power from typical Liberty) | sign-off ir, R6, ca8db16 |
+| power at the workload | | 101.0 mW (estimate, 92.4 mW of it fakeram Liberty power) | sign-off power, R6, ca8db16 |
+| rule report | clean | clean: no trunk wire below M6 away from pins on 141 trunk nets, padding and reserved tracks clean | own rule report, R6, ca8db16 |
 
 ## RTL freeze
 
@@ -53,13 +68,14 @@ The project needs the tools installed on the build machine: `signoff` (the sign-
 | `make model`, `make model-test` | the Murphi models (about four minutes), the model's unit tests |
 | `make synth`, `make floorplan`, `make place-global`, `make place`, `make cts`, `make route-global`, `make route` | the flow stages, each redone when the content of its inputs changes |
 | `make scan-flush` | the scan flush through every chain of the placed netlist |
-| `make eco` | the ECO stage on the routed database: repair, a route of the touched nets alone, extraction and timing |
-| `make final`, `make gds` | fill, final database, DEF, netlist, SPEF, and the GDS |
+| `make eco` | the ECO stage on the routed database: repair, a detailed route of the whole block from the updated guides, extraction and timing |
+| `make final`, `make gds`, `make final-picture` | fill, final database, DEF, netlist, SPEF, the GDS, and the routed picture |
 | `make views` | LEF abstract, Liberty for each corner, netlist, SPEF and the SDC of each mode |
 | `make rule-report`, `make check-final`, `make port-skew` | the project's own layout checks on the final database |
 | `make reset-x`, `make scan-flush-final`, `make check-views` | the four-state reset simulation, the scan flush on the final netlist, the views check |
 | `make views-manifest` | size and SHA-256 of every hand-off file, and the commit |
-| `make signoff` | the whole layout, the views, `signoff run signoff/lmla.toml`, every own check and the manifest |
+| `make signoff` | the whole layout, the views, `signoff run signoff/lmla.toml`, every own check and the manifest; a release is `make signoff SIGNOFF_FLAGS=--record`, the record committed, then `make signoff SIGNOFF_FLAGS=--release` |
+| `make drc-draws` | three further sign-off DRC draws (`DRC_SEEDS`, default 1 2 3) on the GDS, and the count of distinct windows judged |
 
 ## Test command
 
