@@ -65,3 +65,88 @@ Fill, stream and sign-off's layout checks on R1
 -----------------------------------------------
 
 flow/final.tcl and flow/gds.py were run on R1. Fill placed 182,424 fill and decap cells and added no router marker. The stream check found 772 of 772 pins labelled and 19 via cells. Sign-off's placement, macros, grid, routing, drc and lvs checks passed on that stream in 1,762 s (drc judges a random sample of the die's windows: 184 of 920 in that run, and a second draw with another seed also passed). Bad inputs: three flops removed before fill (``Fill added 2 router markers``), a stream with only the LVT cell layouts (``cell XOR2x2_ASAP7_75t_R has no layout``), LEF paths taken from the wrong folder (``6 vias of the DEF are missing``), and labels removed (``772 of 772 pins have no label on a pin shape``).
+
+Shift checks in the scan flush (scripts/scan_flush)
+---------------------------------------------------
+
+The three hold-only cuts in constraints/shift.sdc hold only if the block behaves as their comments say while it shifts. The scan flush now checks each of them over the whole shift and fails the run as it does for a chain mismatch. We ran it on the stitched placement of the current build (build/flow/place_global.odb, 10,619 chain flops, 2,672 shift cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold cut in shift.sdc
+     - check
+     - found in the netlist
+   * - from ``ahb_hclk`` to ``u_config.*/D``
+     - SE is 1 at every rising edge of the CLK pin of every ``u_config`` register
+     - 230 SDFHx1 on ``config_clk``, 614,560 flop edges
+   * - from ``ahb_hclk`` to ``u_bridge.u_req_sync.meta_q*/D``
+     - SE is 1 at every rising edge of the second stage
+     - ``u_bridge.u_req_sync.q$_SDFF_PN0_``, 2,672 edges
+   * - from ``ahb_hresetn`` to ``core_clk``
+     - ``ahb_hresetn`` and the asynchronous pins of ``u_fabric_seen_reset`` never fall, and the synchronizer output is at its released value at every edge of ``hold_q[1]``
+     - RESETN and SETN of ``meta_q`` and ``sync_q``, one reading gate, 2,672 edges
+
+Synthesis names the second request stage after the port ``q``, not ``sync_q``, so the pattern accepts both. The first stage ``meta_q`` is a plain DFFHQNx1 and its only load is the second stage.
+
+The output of ``u_fabric_seen_reset`` (``hold_q[1] | test_mode``) has no net of its own in the flat netlist. It is folded, together with the output of ``u_core_reset``, into the AO21 that drives the core link reset (``_046401_`` in this netlist). The testbench follows the QN of ``hold_q[1]`` through buffers and inverters to every gate outside the chain, and compares each with a copy whose synchronizer input is tied to the released value. Because ``hold_q[1]`` is in a chain and carries scan data, any gate that test_mode does not mask differs from its copy within a few cycles. With test_mode held low in the same testbench (a one-off edit, not an option) the comparison failed at 622 of 2,672 edges, about the quarter of cycles in which the scan data asserts ``u_fabric_seen_reset`` and releases ``u_core_reset``.
+
+A check also fails when its flops, pins or reading gates are missing, or when a clock it samples never rises. The script took 100 s against 90 s before.
+
+Bad inputs are planted with ``--fault``. Each failed on its own check, and the tied SE pins also broke chain 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``--fault``
+     - fault planted
+     - result
+   * - none
+     - none
+     - pass
+   * - ``config-se``
+     - SE of ``u_config.addr_q[10]$_DFFE_PP_`` tied low in the netlist copy
+     - fail, 2,672 edges with SE 0, chain 1 fails
+   * - ``sync-se``
+     - SE of ``u_bridge.u_req_sync.q$_SDFF_PN0_`` tied low in the netlist copy
+     - fail, 2,672 edges with SE 0, chain 1 fails
+   * - ``hresetn``
+     - ``ahb_hresetn`` low for 1 ns between two edges in cycle 1,336
+     - fail, 3 errors, every chain passes
+   * - ``reset-active``
+     - ``_046401_`` forced to the active value for cycles 1,336 and 1,337
+     - fail, 2 errors, every chain passes
+
+.. code-block:: text
+
+   u_config scan select: 230 flops on 1 clocks, 614560 flop edges, 0 with SE 0
+   u_req_sync second stage scan select: 1 flops on 1 clocks, 2672 flop edges, 0 with SE 0
+   u_fabric_seen_reset: 2672 edges, 4 asynchronous pins, 1 gates on the output, 0 errors
+   SCAN FLUSH PASS
+
+   Fault config-se: SE of u_config.addr_q[10]$_DFFE_PP_ tied low
+   cycle 0: u_config.addr_q[10]$_DFFE_PP_ has SE 0 at its clock edge, so it loads D
+   chain 1: 676 port mismatches, 278 flop mismatches
+   u_config scan select: 230 flops on 1 clocks, 614560 flop edges, 2672 with SE 0
+   SCAN FLUSH FAIL: 1 chains, 1 shift checks
+
+   Fault sync-se: SE of u_bridge.u_req_sync.q$_SDFF_PN0_ tied low
+   cycle 0: u_bridge.u_req_sync.q$_SDFF_PN0_ has SE 0 at its clock edge, so it loads D
+   chain 1: 674 port mismatches, 396 flop mismatches
+   u_req_sync second stage scan select: 1 flops on 1 clocks, 2672 flop edges, 2672 with SE 0
+   SCAN FLUSH FAIL: 1 chains, 1 shift checks
+
+   Fault hresetn: ahb_hresetn low for 1 ns between two shift edges
+   cycle 1336: ahb_hresetn falls
+   cycle 1336: u_fabric_seen_reset.meta_q$_DFF_PN0_ RESETN falls
+   cycle 1336: u_fabric_seen_reset.sync_q$_DFF_PN0_ RESETN falls
+   u_fabric_seen_reset: 2672 edges, 4 asynchronous pins, 1 gates on the output, 3 errors
+   SCAN FLUSH FAIL: 0 chains, 1 shift checks
+
+   Fault reset-active: _046401_ forced to the active value for two shift cycles
+   cycle 1336: _046401_ from u_fabric_seen_reset is not at its released value
+   cycle 1337: _046401_ from u_fabric_seen_reset is not at its released value
+   u_fabric_seen_reset: 2672 edges, 4 asynchronous pins, 1 gates on the output, 2 errors
+   SCAN FLUSH FAIL: 0 chains, 1 shift checks
+
+The checks have not yet been run on the final netlist (make scan-flush-final) or on the ECO layout in build/eco1/flow, which does not exist yet. Their names and counts come from the netlist, so a rebuilt layout needs no edit unless synthesis renames the instances.
