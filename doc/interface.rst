@@ -133,7 +133,7 @@ A frame ends on a lane with that lane's eof word. After taking an eof word the l
 
 Each lane counts the words that it returns, frame markers aside, in ``BINS`` bins (32 in this design). The bin of a word is ``min(bound >> bin_shift, BINS - 1)``, so the last bin has no upper edge. Counters are 16 bits wide and saturate. When all four eof words have been counted, the four counts of each bin are added, and the lowest bin b at which the running total over bins 0 to b reaches ``max_active`` is found. The next frame's beam is then ``min(((b + 1) << bin_shift) - 1, beam_max)`` if b is below ``BINS - 1``, and ``beam_max`` if b is the last bin or the total stays below ``max_active``. The counters are cleared, the frame count goes up by one, and the lanes take words again.
 
-The beam of the first frame after run is set is ``beam_init``. While run is clear the beam register follows ``beam_init``, so words still in flight when run is cleared get a prune flag from either beam. Clearing run also ends all eof holds and abandons a frame that was being closed, and words that drain while run is clear are not counted. ``hypL_ready`` falls within 4 core cycles after the write that clears run, and a word can still be taken in those cycles. ``BEAM_MAX``, ``MAX_ACTIVE`` and ``BIN_SHIFT`` are read while a frame is closed, and software must change them only while run is clear.
+The beam of the first frame after run is set is ``beam_init``. While run is clear the beam register follows ``beam_init``, so words still in flight when run is cleared get a prune flag from either beam. Clearing run also ends all eof holds and abandons a frame that was being closed, and words that drain while run is clear are not counted. ``hypL_ready`` falls within 4 core cycles after the write that clears run, and a word can still be taken in those cycles. ``MAX_ACTIVE``, ``BEAM_MAX`` and ``BIN_SHIFT`` are read while a frame is closed, and ``BIN_SHIFT`` also sets the bin of every counted word. The block therefore takes writes to these three registers only while run is clear (Registers).
 
 Latency and throughput
 ----------------------
@@ -217,19 +217,19 @@ Registers
    * - 0x0000C
      - ``BEAM_MAX``
      - core
-     - RW
+     - RW, written only while run is clear
      - 24:0
      - 0x1FFFFFF
    * - 0x00010
      - ``MAX_ACTIVE``
      - core
-     - RW
+     - RW, written only while run is clear
      - 23:0
      - 0xFFFFFF
    * - 0x00014
      - ``BIN_SHIFT``
      - core
-     - RW
+     - RW, written only while run is clear
      - 4:0
      - 12
    * - 0x00018
@@ -248,10 +248,16 @@ Registers
      - ``ID``
      - fabric
      - RO
-     - 31:16: 0x4C4D, 15:8: ``BINS - 1``, 7:0: 0x01
+     - 31:16: 0x4C4D, 15:8: ``BINS - 1``, 7:0: 0x02
      - constant
 
-Unused bits read as 0 and are ignored on writes. ``STATUS.idle`` is 1 when no word is anywhere between a lane's intake and its result port, and no frame is being closed. The frame count wraps at 65,536 and is cleared when run goes from 0 to 1.
+Unused bits read as 0 and are ignored on writes. ``STATUS.idle`` is 1 when no word is anywhere between a lane's intake and its result port, and no frame is being closed. The frame count wraps at 65,536 and is cleared when run goes from 0 to 1. ID reads 0x4C4D1F02 in this design.
+
+A write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` while run is set is answered ERROR after the usual wait states and changes nothing, whatever the data. The core domain decides this from run in the cycle in which it carries out the write, as it does for table accesses. Reads are answered at any time. Writes to ``CTRL``, ``BEAM_INIT`` and ``RMIN_COPY`` are taken whether run is set or not, and a ``BEAM_INIT`` written while run is set takes effect when run is next set.
+
+To change the settings, software clears run, polls ``STATUS`` until idle reads 1, writes the registers and sets run again. Words that are still draining when run is set again are counted in the new frame, which is why software waits for idle first. An ERROR on a core register can also come from a core reset. Software that needs the cause reads ``CTRL``: an OKAY read with run at 1 means that the write was refused because run was set.
+
+Release 1.0 takes writes to ``BEAM_MAX``, ``MAX_ACTIVE`` and ``BIN_SHIFT`` at any time, and its ID reads 0x01 in bits 7:0. Software tells the two layouts apart by ID.
 
 Table windows
 ~~~~~~~~~~~~~
@@ -290,6 +296,14 @@ Where requests meet
      - ERROR, nothing changes
    * - run is set and cleared while a table access crosses
      - the core domain decides the answer from run and idle at the moment it carries out the access
+   * - write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` while run is set, with or without words in flight
+     - ERROR, nothing changes, and the frame in progress closes with the values already held
+   * - write to ``BIN_SHIFT`` (or ``BEAM_MAX``, ``MAX_ACTIVE``) right after an OKAY write to ``CTRL`` that sets run
+     - ERROR in every case. Run is set in the cycle in which the core domain answers the ``CTRL`` write, and the slave starts the next access only after that answer
+   * - write to ``BIN_SHIFT`` (or ``BEAM_MAX``, ``MAX_ACTIVE``) right after an OKAY write to ``CTRL`` that clears run, while words still drain
+     - taken and answered OKAY, although ``STATUS.idle`` can still read 0. No frame is closed while run is clear, so the new value cannot meet a close of the old run
+   * - run changes while a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` crosses
+     - only a core reset can change run then, because AHB carries one transfer at a time. The write is dropped as below
    * - a fabric-register or staging write and a core-domain access
      - AHB carries one transfer at a time, so they are taken in bus order
    * - AHB access while ``ahb_hresetn`` is low
@@ -302,8 +316,12 @@ Where requests meet
      - a core-domain access is answered ERROR (no effect) until the fabric side sees the core domain out of reset, and is carried out after that. Either answer may come for an access that starts within 6 fabric cycles of the release
    * - ``core_rst_n`` asserted while a core-domain access crosses
      - the access is dropped and answered ERROR. A write may or may not have been carried out if the reset came while the core domain was answering
+   * - ``core_rst_n`` asserted while a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` crosses with run set
+     - ERROR. The write is never carried out, although the reset clears run, and the registers read their reset values afterwards
    * - ``ahb_hresetn`` asserted while a core-domain access crosses
      - the access is dropped and no answer is given, because the master is reset too. A write that had reached the core domain may or may not have been carried out
+   * - ``ahb_hresetn`` asserted while a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` crosses with run set
+     - no answer, and the register keeps its value, because a fabric reset leaves run set and the core domain refuses the write if it sees it at all
    * - hypothesis offered in the cycle after core reset ends
      - not taken, because ``hypL_ready`` stays low until run is set
 
