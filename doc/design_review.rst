@@ -168,9 +168,9 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - interface.rst tells software to read ``CTRL``. An OKAY read with run at 1 means that the write was locked.
      - ``ahb`` run: locked write followed by a ``STATUS`` read, with and without traffic (planned)
    * - E9
-     - ``core_rst_n`` asserted while a locked write crosses. The reset clears run, so a write carried out after it would be taken.
-     - none
-     - The bridge drops a crossing request on either reset, so the write is never carried out. The answer is ERROR and the registers read their reset values.
+     - ``core_rst_n`` asserted while a locked write crosses. The reset clears run, so a write carried out after it would be taken. The testbench also found that a reset in the cycles in which the core domain answers clears the bridge's answer register before the fabric side takes it, so the refused write is answered OKAY. This is the 1.0 bridge, which the ECO keeps.
+     - minor
+     - The bridge drops a crossing request on either reset, so the write is never carried out, and the registers read their reset values. The answer is ERROR, or OKAY when the reset meets the answer, as for any core-domain access (interface.rst, Where requests meet).
      - ``reset_core`` and ``reset_both`` runs: a locked write as a new kind of crossing access (planned)
    * - E10
      - ``ahb_hresetn`` asserted while a locked write crosses.

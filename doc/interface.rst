@@ -315,9 +315,9 @@ Where requests meet
    * - AHB access in the first cycles after ``core_rst_n`` rises
      - a core-domain access is answered ERROR (no effect) until the fabric side sees the core domain out of reset, and is carried out after that. Either answer may come for an access that starts within 6 fabric cycles of the release
    * - ``core_rst_n`` asserted while a core-domain access crosses
-     - the access is dropped and answered ERROR. A write may or may not have been carried out if the reset came while the core domain was answering
+     - the access is dropped and answered ERROR. If the reset came while the core domain was answering, the answer can be OKAY, and a write may or may not have been carried out
    * - ``core_rst_n`` asserted while a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` crosses with run set
-     - ERROR. The write is never carried out, although the reset clears run, and the registers read their reset values afterwards
+     - ERROR, or OKAY if the reset came while the core domain was answering, because the reset clears the bridge's answer register before the fabric side takes it. The write is never carried out, although the reset clears run, and the registers read their reset values afterwards
    * - ``ahb_hresetn`` asserted while a core-domain access crosses
      - the access is dropped and no answer is given, because the master is reset too. A write that had reached the core domain may or may not have been carried out
    * - ``ahb_hresetn`` asserted while a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` crosses with run set
