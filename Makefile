@@ -12,6 +12,7 @@ include flow/final.mk
 include flow/views.mk
 include sim/reset_x.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # BENCH AND SIGN-OFF FUNCTION CHECKS
 SIGNOFF_CORES := 8
@@ -20,7 +21,22 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # CI
-ci: model-test bench place-global early check-floorplan
+# The function checks of both releases run beside the flow, each on four
+# cores, and their logs are shown at the end.
+CI_LOGS := $(BUILD)/ci
+
+ci:
+	@mkdir -p $(CI_LOGS); status=0; started=$$(date +%s); \
+	$(MAKE) --no-print-directory bench SIGNOFF_CORES=4 > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory eco1-bench SIGNOFF_CORES=4 > $(CI_LOGS)/eco1_bench.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory model-test || status=1; \
+	$(MAKE) --no-print-directory early check-floorplan || status=1; \
+	wait $$bench || status=1; \
+	wait $$eco1 || status=1; \
+	echo "lmla function checks:"; tail -25 $(CI_LOGS)/bench.log; \
+	echo "lmla_eco1 function checks:"; tail -25 $(CI_LOGS)/eco1_bench.log; \
+	echo "CI took $$(( $$(date +%s) - started )) s"; \
+	exit $$status
 
 early: place-global
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place_global.odb --out $(BUILD)/signoff/early
@@ -72,14 +88,19 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed: $(SIGNOFF_OWN_CHECKS)"
 
-# The views read the final database, so the layout is built first.
+# The views read the final database, so the layout is built first. Release
+# 1.1 is the ECO on the 1.0 database, and both are signed off.
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco1-views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory views-manifest || status=1; \
+	$(ECO1_MAKE) views-manifest || status=1; \
 	exit $$status
 
 clean:
