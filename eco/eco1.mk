@@ -110,3 +110,13 @@ eco1-own-checks:
 	  || failed="$$failed scan-flush-final"; \
 	if [ -n "$$failed" ]; then echo "Own checks of the ECO database failed:$$failed"; exit 1; fi; \
 	echo "Own checks of the ECO database passed: $(ECO1_OWN_CHECKS) reset-x scan-flush-final"
+
+# PICTURE OF THE CHANGED AREA
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_FLOW)/eco1.png
+
+$(ECO1_FLOW)/eco1.png: $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/eco1_released_nets.txt flow/eco1_picture.py flow/png_image.py
+	openroad -python -exit flow/eco1_picture.py $< $(ECO1_FLOW)/eco1_released_nets.txt $@ \
+	  > $(ECO1_FLOW)/eco1_picture.log 2>&1 || { tail -20 $(ECO1_FLOW)/eco1_picture.log; exit 1; }
+	tail -1 $(ECO1_FLOW)/eco1_picture.log
