@@ -116,7 +116,7 @@ The plan was read by reviewers who had only the requirements and the plan, and w
 Release 1.1 register change
 ---------------------------
 
-Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` while run is set is answered ERROR and changes nothing, and ID bits 7:0 read 0x02. We worked the cases below through the 1.0 RTL and testbench before the patches were written. Rows E cover the register change and rows L the ECO and its verification. A test marked planned is not yet written.
+Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` while run is set is answered ERROR and changes nothing, and ID bits 7:0 read 0x02. We worked the cases below through the 1.0 RTL and testbench before the patches were written. Rows E cover the register change and rows L the ECO and its verification.
 
 .. list-table::
    :header-rows: 1
@@ -131,72 +131,72 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - In 1.0 a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` with run set can close a frame with a mix of old and new values. ``MAX_ACTIVE`` is read when the search starts, and ``BEAM_MAX`` and ``BIN_SHIFT`` five stages later at the close.
      - serious
      - The write is answered ERROR after the usual wait states and changes nothing, whatever the data. ``lmla_config`` decides it from run in the cycle in which it carries out the write, and the frame closes with the values held.
-     - ``ahb`` run: each register written with run set (a new value and the value held), ERROR after a crossing, old value read back (planned). ``frames`` runs: locked writes with a frame in flight, and the beam of that close checked (planned)
+     - ``ahb`` run: each register written with run set (a new value and the value held), ERROR after a crossing, old value read back. ``frames`` runs: locked writes with a frame in flight, and the beam of that close checked
    * - E2
      - ``BIN_SHIFT`` also sets the bin of every counted word (``lmla_bound``, cycle 9), so a 1.0 write within a frame splits its words over two bin scales. The change was described for the close only.
      - minor
      - The same lock covers it. interface.rst states that ``BIN_SHIFT`` is read for every counted word.
-     - ``frames`` runs, prune flags of every word after a locked write (planned)
+     - ``frames`` runs, prune flags of every word after a locked write
    * - E3
      - A lock that also looked at idle would refuse writes made straight after run is cleared, which the 1.0 specification allows.
      - serious
      - The lock uses run only. No frame is closed while run is clear, and words that drain then are not counted.
-     - ``ahb`` run: all three registers written with all ones, zero and a random value while run is clear, and a write right after the write that clears run while idle reads 0, beside a table write refused in the same state (planned)
+     - ``ahb`` run: all three registers written with all ones, zero and a random value while run is clear, and a write right after the write that clears run while idle reads 0, beside a table write refused in the same state
    * - E4
      - A write right after the write that sets run might reach the core domain before run is set.
      - none
      - It cannot. Run is set in the cycle in which the core domain answers the ``CTRL`` write, and the slave starts the next access only after that answer. The write is always refused. Right after the write that clears run, it is always taken.
-     - ``ahb`` run: back-to-back ``CTRL`` and register writes for each register, with the answer judged as certain (planned)
+     - ``ahb`` run: back-to-back ``CTRL`` and register writes for each register, with the answer judged as certain
    * - E5
      - A lock on reads would hide the settings in force during a run.
      - none
      - Only writes are refused. Reads are answered at any time.
-     - ``ahb`` run: every register read with run set (planned). Reset runs: ``BIN_SHIFT`` read across a reset with run set
+     - ``ahb`` run: every register read with run set. Reset runs: ``BIN_SHIFT`` read across a reset with run set
    * - E6
      - Should ``BEAM_INIT``, ``RMIN_COPY`` and ``CTRL`` be locked too? ``BEAM_INIT`` is read only while run is clear and at the edge where run rises. ``RMIN_COPY`` is read only by table reads, which are refused while run is set. ``CTRL`` must stay writable to clear run.
      - none
      - They stay writable at any time. A ``BEAM_INIT`` written with run set takes effect at the next start, which is how software prepares the next run.
-     - ``ahb`` run: the three written with run set get OKAY, and the frame count and beam are unchanged (planned). Reset runs: ``BEAM_INIT`` written with run set across a reset
+     - ``ahb`` run: the three written with run set get OKAY, and the frame count and beam are unchanged. Reset runs: ``BEAM_INIT`` written with run set across a reset
    * - E7
      - The lock must not change the answer to an illegal access.
      - none
      - Wrong sizes, misaligned or undecoded addresses and writes to read-only registers are refused by the fabric decode at once, with run set or clear. A lock ERROR comes only after the crossing.
-     - ``ahb`` run: size and address loops repeated with run set, with ``BEAM_MAX`` and ``BIN_SHIFT`` added (planned)
+     - ``ahb`` run: size and address loops repeated with run set, with ``BEAM_MAX`` and ``BIN_SHIFT`` added
    * - E8
      - An ERROR on a legal register write meant a core domain in reset. It can now also mean a locked write, and no status bit records a refused write.
      - minor
      - interface.rst tells software to read ``CTRL``. An OKAY read with run at 1 means that the write was locked.
-     - ``ahb`` run: locked write followed by a ``STATUS`` read, with and without traffic (planned)
+     - ``ahb`` run: locked write followed by a ``STATUS`` read, with and without traffic
    * - E9
      - ``core_rst_n`` asserted while a locked write crosses. The reset clears run, so a write carried out after it would be taken. The testbench also found that a reset in the cycles in which the core domain answers clears the bridge's answer register before the fabric side takes it, so the refused write is answered OKAY. This is the 1.0 bridge, which the ECO keeps.
      - minor
      - The bridge drops a crossing request on either reset, so the write is never carried out, and the registers read their reset values. The answer is ERROR, or OKAY when the reset meets the answer, as for any core-domain access (interface.rst, Where requests meet).
-     - ``reset_core`` and ``reset_both`` runs: a locked write as a new kind of crossing access (planned)
+     - ``reset_core`` and ``reset_both`` runs: a locked write as a new kind of crossing access
    * - E10
      - ``ahb_hresetn`` asserted while a locked write crosses.
      - none
      - No answer is given, and the register keeps its value because run stays set. 1.0 could take such a write or not.
-     - ``reset_fabric`` run: the same new kind, old value required (planned)
+     - ``reset_fabric`` run: the same new kind, old value required
    * - E11
      - Software cannot tell the 1.0 layout from the 1.1 layout.
      - minor
      - ID bits 7:0 read 0x02, so ID reads 0x4C4D1F02.
-     - ``ahb`` run: the whole ID word (planned)
+     - ``ahb`` run: the whole ID word
    * - E12
      - Every run reads ID when it starts and fails unless bits 7:0 are 0x01, so all twelve runs fail on 1.1, not only ``ahb``.
      - serious
      - The testbench's ID value and its start-up check take 0x02.
-     - every run (planned)
+     - every run
    * - E13
      - A refused write might disturb the frame count, the beam or words in flight.
      - none
      - The lock sits only in the register write enables and the answer of ``lmla_config``. No lane or histogram input changes.
-     - ``frames`` and ``ahb`` runs with traffic on all lanes, ``reset_fabric`` run (planned). Equivalence check and gate simulation of lmla_eco1
+     - ``frames`` and ``ahb`` runs with traffic on all lanes, ``reset_fabric`` run. Equivalence check and gate simulation of lmla_eco1
    * - E14
      - A 1.0 driver that rewrites unchanged settings while run is set now gets ERROR.
      - minor
      - The data is not compared, so this is intended. interface.rst gives the sequence for a change of settings.
-     - ``ahb`` run: write of the value held refused (planned)
+     - ``ahb`` run: write of the value held refused
    * - E15
      - A lock held in a new register would add a flop, and so a clock-tree leaf and a scan cell, to a layout whose clock tree is frozen.
      - minor
@@ -206,7 +206,7 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - The 1.0 ``frames`` runs write the three registers with run set, so on 1.1 they would get ERROR and stop.
      - serious
      - At some frames the runs write each register with run set and expect ERROR and the old value. They then clear run, wait for idle, write the new values, set run and restart their frame-count and beam expectations.
-     - rewritten ``frames`` runs in eco/ (three runs, seeds 1 to 3), which still apply the extreme ``BIN_SHIFT`` and ``MAX_ACTIVE`` values (planned)
+     - rewritten ``frames`` runs in eco/ (three runs, seeds 1 to 3), which still apply the extreme ``BIN_SHIFT`` and ``MAX_ACTIVE`` values
    * - L2
      - Every row of the 1.0 layout is filled, so each new cell lands on fill under wiring. The router then also moves neighbours and clock trunks.
      - serious
@@ -215,20 +215,20 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
    * - L3
      - Routing with every other net kept as regular wiring stopped in R2 with 189 violations after several whole-die passes of about ten minutes.
      - serious
-     - The ECO route stage has a stop rule, so a route that walks the whole die does not run on.
-     - stop rule of flow/eco1_route.tcl (planned), sign-off routing and drc checks of lmla_eco1
+     - The ECO route runs at most three rounds of detailed routing. After a round that leaves violations, the nets named in them lose their wires and are routed in the next round. After the third the stage stops with the report.
+     - stop rule of flow/eco1_route.tcl, sign-off routing and drc checks of lmla_eco1
    * - L4
      - Clock trunks ripped up by the router must stay on M6 and M7.
      - serious
      - The ECO route checks that the trunk guides lie on M6 and M7.
-     - trunk guide check in flow/eco1_route.tcl (planned), rule report on the ECO database
+     - trunk guide check in flow/eco1_route.tcl, rule report on the ECO database
    * - L5
      - The worst fast-corner hold path of 1.0 (+5.3 ps) starts in ``u_config``, where the change is made.
      - serious
-     - Hold is checked after the ECO route against a 12 ps margin, as in the 1.0 ECO stage.
-     - hold check after the ECO route (planned), sign-off slack of lmla_eco1 at every corner
+     - After the ECO route, both databases are extracted alike and the worst hold path through every net that the ECO routed is compared. It must keep the 12 ps margin of the 1.0 ECO stage, or the start's slack where that was already lower. The stage stops otherwise, and repair would follow. It checks and does not repair.
+     - flow/eco1_timing.tcl in ``make eco1``, sign-off slack of lmla_eco1 at every corner
    * - L6
      - constraints/shift.sdc keeps three hold-only cuts that had structural reasons and no testbench assertion.
      - minor
      - Each cut gets an assertion in the scan shift simulation. The ``u_config`` registers and ``u_bridge.u_req_sync.sync_q`` take their scan input in every shift cycle, and ``ahb_hresetn`` stays high with its synchronizer into the core domain inactive in every shift cycle.
-     - three assertions in scripts/scan_flush (planned)
+     - three assertions in scripts/scan_flush

@@ -74,11 +74,15 @@ The project needs the tools installed on the build machine: `signoff` (the sign-
 | `make rule-report`, `make check-final`, `make port-skew` | the project's own layout checks on the final database |
 | `make reset-x`, `make scan-flush-final`, `make check-views` | the four-state reset simulation, the scan flush on the final netlist, the views check |
 | `make views-manifest` | size and SHA-256 of every hand-off file, and the commit |
-| `make signoff` | the whole layout, the views, `signoff run signoff/lmla.toml`, every own check and the manifest; a release is `make signoff SIGNOFF_FLAGS=--record`, the record committed, then `make signoff SIGNOFF_FLAGS=--release` |
+| `make eco1-src`, `make eco1-synth` | the 1.1 sources (eco/ patches applied to a copy in build/eco1/src) and their synthesis, the reference of the 1.1 equivalence check |
+| `make eco1-bench` | `signoff run signoff/lmla_eco1.toml --only lock,design,bench,mutants,coverage` on the 1.1 sources |
+| `make eco1` | release 1.1 on the 1.0 final database: the patch, its detailed route, fill, outputs, GDS and the slack through the routed nets |
+| `make eco1-views`, `make eco1-own-checks`, `make eco1-picture` | the 1.1 views, the own checks on the 1.1 database, and the picture of the changed area |
+| `make signoff` | both layouts and their views, `signoff run` of `signoff/lmla.toml` and `signoff/lmla_eco1.toml`, every own check on both databases and both manifests; a release is `make signoff SIGNOFF_FLAGS=--record`, the record committed, then `make signoff SIGNOFF_FLAGS=--release` |
 | `make drc-draws` | three further sign-off DRC draws (`DRC_SEEDS`, default 1 2 3) on the GDS, and the count of distinct windows judged |
 
 ## Test command
 
     make ci
 
-This runs the model's unit tests, `signoff run signoff/lmla.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check. `.ci/run` calls it.
+This runs the model's unit tests, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check. Beside the flow, on four cores each, it runs `signoff run --only lock,design,bench,mutants,coverage` of `signoff/lmla.toml` on the 1.0 sources and of `signoff/lmla_eco1.toml` on the 1.1 copy. `.ci/run` calls it, and installs `patch` when the machine lacks it.
