@@ -149,4 +149,4 @@ Bad inputs are planted with ``--fault``. Each failed on its own check, and the t
    u_fabric_seen_reset: 2672 edges, 4 asynchronous pins, 1 gates on the output, 2 errors
    SCAN FLUSH FAIL: 0 chains, 1 shift checks
 
-The checks have not yet been run on the final netlist (make scan-flush-final) or on the ECO layout in build/eco1/flow, which does not exist yet. Their names and counts come from the netlist, so a rebuilt layout needs no edit unless synthesis renames the instances.
+On the first final netlist of 1.0 the third check failed on a false reading (``net18061 from u_fabric_seen_reset is not at its released value``, 1,300 errors). The clock stage had put a hold buffer on the chain link from ``hold_q[1]`` to the next flop, and the trace through buffers stopped skipping SI pins after the first buffer, so the next scan flop counted as a reader. SI pins are now skipped at every level. The final netlist then passes, with one gate on the synchronizer output as on the placed netlist, and the reset-active fault still fails it with 2 errors at cycles 1336 and 1337. The checks' names and counts come from the netlist, so a rebuilt layout needs no edit unless synthesis renames the instances.
