@@ -211,12 +211,12 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - Every row of the 1.0 layout is filled, so each new cell lands on fill under wiring. The router then also moves neighbours and clock trunks.
      - serious
      - The rerouted nets are bounded by the patch's nets, every net with M1 to M3 wiring over a new cell, and an allowance measured in a trial, all taken from the 1.0 database.
-     - ``nets_rerouted`` goal of signoff/lmla_eco1.toml (760, below 1% of the block's 76,065 nets)
+     - ``nets_rerouted`` goal of signoff/lmla_eco1.toml. In run R7 the 1.0 database gave 20 patch nets and 33 nets with M1 to M3 wiring over a new cell. The allowance was not measured, because no route ended clean, so the goal holds the 1% cap of 760 of the block's 76,065 nets
    * - L3
      - Routing with every other net kept as regular wiring stopped in R2 with 189 violations after several whole-die passes of about ten minutes.
      - serious
      - The ECO route runs at most three rounds of detailed routing. After a round that leaves violations, the nets named in them lose their wires and are routed in the next round. After the third the stage stops with the report.
-     - stop rule of flow/eco1_route.tcl, sign-off routing and drc checks of lmla_eco1
+     - stop rule of flow/eco1_route.tcl, sign-off routing and drc checks of lmla_eco1. In run R7 the third attempt's first round left 2 violations of the ECO (runs/r7_eco1.rst), so this row is open
    * - L4
      - Clock trunks ripped up by the router must stay on M6 and M7.
      - serious

@@ -255,6 +255,13 @@ The slave does not support:
 - ``ahb_hprot`` and ``ahb_hmastlock``, which are not ports
 - posted writes
 
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 layout with one functional ECO (interface.rst gives the behaviour and how 1.0 differs). It is not signed off, and its views have not been written: the ECO route has not yet given a routed database (runs/r7_eco1.rst). The chip team should integrate the 1.0 views until then.
+
+When they exist, the views come from the same scripts, written from the ECO database into build/eco1/flow/views with their own manifest. The outline, pins, pin order, placement of every 1.0 cell and the clock tree stay those of 1.0, and sign-off's frozen check holds them to it. The netlist gains 11 cells (``eco1_*``) and loses 13 fill cells, and the GDS and the SPEF change where the patch's nets and their neighbours are routed again. The Liberty models can change only in the arcs of the AHB inputs into ``hrdata[1:0]``, which gain one gate.
+
 What the views leave out
 ------------------------
 

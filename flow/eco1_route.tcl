@@ -49,15 +49,71 @@ proc unrouted_nets {} {
   return $names
 }
 
-set released [split [string trim [read [open $eco_build/eco1_nets.txt]]] \n]
+# CLOCK RULES
+# The clock nets carry the tree's double-spacing rule. The router's view of
+# the 1.0 wiring holds about 145 markers of that rule against the rails at
+# clock buffer pins, which sign-off's checks pass, and it repairs them in
+# every pass over the whole die (run R7). The rule is taken off while the
+# router runs and put back before the database is written. The clock wires
+# stay as they are, and new wires keep the technology's spacing to them.
+set unruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend unruled $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Non-default rule taken off [expr {[llength $unruled] / 2}] clock nets for the route"
+
+set released {}
+foreach name [split [string trim [read [open $eco_build/eco1_nets.txt]]] \n] {
+  if {![[$block findNet $name] isSpecial]} {
+    lappend released $name
+  }
+}
 puts "Nets without wires before routing: [llength [unrouted_nets]]"
 
+# NEW CELLS
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match eco1_* [$inst getName]]} {
+    lappend new_boxes [$inst getBBox]
+  }
+}
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+
+# A violation is the ECO's when it names a released net or a new cell, or
+# lies within 2 um of a new cell. The others were already in the router's
+# view of the 1.0 wiring, which sign-off's routing and drc checks passed.
+proc eco_violation {violation} {
+  global released new_boxes reach
+  foreach source [lindex $violation 1] {
+    regsub {^(net|inst):} $source {} name
+    if {[lsearch -exact $released $name] >= 0 || [string match eco1_* $name]} {
+      return 1
+    }
+  }
+  if {![regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [lindex $violation 2] \
+         -> x_low y_low x_high y_high]} {
+    error "Unread violation box: [lindex $violation 2]"
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box $new_boxes {
+    if {$x_high * $units > [$box xMin] - $reach && $x_low * $units < [$box xMax] + $reach &&
+        $y_high * $units > [$box yMin] - $reach && $y_low * $units < [$box yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ROUTE AND STOP RULE
-# A round is one detailed route, which passes once over the whole die and
-# then repairs only where violations remain. Net wires that a round leaves in
-# violation are released and routed again in the next round. After the third
-# round the stage stops, because an earlier attempt (run R2) no longer
-# converged by then.
+# A round is the router's first pass, which routes the nets without wires and
+# keeps the others where they are clean. Its later passes would repair every
+# marker of the router's view over the whole die, at about 20 minutes a pass
+# (run R7's first attempt), so they are not run. After a round with
+# violations of the ECO, the nets named in them lose their wires and the next
+# round routes them. The stage stops after the third round.
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   set file $reports/eco1_drc_$round.rpt
@@ -65,7 +121,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set started [clock seconds]
   # An untouched net next to a new cell can lose its pin access (DRT-1231).
   # That net is released and the round starts again.
-  while {[catch {tee -variable route_log [list detailed_route -output_drc $file -droute_end_iter 20 -verbose 1]} message]} {
+  while {[catch {tee -variable route_log [list detailed_route -output_drc $file -droute_end_iter 1 -verbose 1]} message]} {
     if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
       error $message
     }
@@ -78,31 +134,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lappend released [$net getName]
   }
   set violations [read_violations $file]
-  puts "Round $round: [llength $violations] violations, [expr {[clock seconds] - $started}] s"
-  if {[llength $violations] == 0} {
+  set own {}
+  foreach violation $violations {
+    if {[eco_violation $violation]} {
+      lappend own $violation
+    }
+  }
+  puts "Round $round: [llength $violations] violations, [llength $own] of them the ECO's, [expr {[clock seconds] - $started}] s"
+  if {[llength $own] == 0} {
     break
   }
   if {$round == $rounds} {
-    error "Detailed route left [llength $violations] violations after $rounds rounds, see $file"
+    error "Detailed route left [llength $own] violations of the ECO after $rounds rounds, see $file"
   }
 
   set offenders {}
-  foreach violation $violations {
+  foreach violation $own {
     foreach source [lindex $violation 1] {
       regsub {^net:} $source {} name
-      if {[$block findNet $name] ne "NULL"} {
-        dict set offenders $name 1
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set offenders $name $net
       }
     }
   }
-  foreach name [dict keys $offenders] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend released $name
-    }
+  foreach {name net} $offenders {
+    odb::dbWire_destroy [$net getWire]
+    lappend released $name
   }
-  puts "Round $round: [dict size $offenders] nets in violation released"
+  puts "Round $round: [dict size $offenders] nets in violations of the ECO released"
 }
 
 set released [lsort -unique $released]
@@ -113,4 +173,7 @@ if {[unrouted_nets] ne {}} {
   error "Nets left without wires: [lrange [unrouted_nets] 0 9]"
 }
 report_wire_length -detailed_route -summary
+foreach {net rule} $unruled {
+  $net setNonDefaultRule $rule
+}
 write_db $eco_build/eco1_route.odb

@@ -112,10 +112,23 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 73,397 placed
      - 85,747
 
+   * - R7
+     - 1.0 rebuilt from an empty folder (ca8db16's flow); ECO patch of 3c1aa05, three route attempts, the last with this commit's flow/eco1_route.tcl
+     - 1.0: full rebuild and release sign-off run (SIGNOFF PASS). 1.1: patch placed, ECO route not clean
+     - 1.0: +7.6 (flow, SS); 1.1: not timed
+     - 0
+     - 1.0: +11.8 SS, +5.3 FF (flow)
+     - 0
+     - 1.1: 2 router violations of the ECO after the third attempt's first round; no DRC
+     - 73,397 placed + 11 (1.1)
+     - 85,747
+
 runs/signoff.csv holds the main figures of the last record run. It is written by ``signoff run signoff/lmla.toml --record`` (R6's record run) and compared by the check ``record`` in later runs and by the release run.
 
 Records:
 
+- r7_eco1.rst: release 1.1 as an ECO on the 1.0 layout, the patch and the two route attempts
+- b3_eco1_bench.rst: the 1.1 testbench, its runs, mutants and coverage
 - t1_first_synthesis.rst: cell count at 64 bins, the choice of 32 bins, and the test_mode bypass
 - t2_t3_scan_enable.rst: the scan-enable buffer chain and the trial placement that met the target
 - b1_bench.rst: bench bring-up on the RTL and the first mutation result

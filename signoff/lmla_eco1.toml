@@ -20,6 +20,9 @@ reason = "Release 1.1 is patched into the 1.0 final database. The 13 fill cells 
 figure = "cells_moved"
 max = 0
 
+# The 1.0 database gives 20 patch nets and 33 nets with M1 to M3 wiring
+# over a new cell. The router's allowance is not measured yet, so the bound
+# is the cap of 1% of the block's 76,065 nets.
 [[goal]]
 figure = "nets_rerouted"
 max = 760

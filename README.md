@@ -10,13 +10,14 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Signed off and released as 1.0 (below). Run R6 rebuilt the block from a clean checkout of commit ca8db16 with `make signoff`, and `signoff run signoff/lmla.toml --record` on that build gave SIGNOFF PASS (28 checks passed, 5 not applicable) with signoff/pending empty. The release run with `--release` then passed as well. Every own check passed on it: rule report, floorplan and final checks, port-register skew at SS, TT and FF, the four-state reset simulation, the scan flush on the final netlist and the views check. R6 equals run R5 of the work tree (commit c936f6a) in every view and figure but for the mutation score (runs/r6_release.rst).
+Release 1.0 is signed off (below). Release 1.1, a functional ECO on the 1.0 layout, is not signed off: its RTL, testbench and sign-off configuration are done and pass their function checks, but the ECO route has not yet given a routed database (run R7, runs/r7_eco1.rst).
 
-R5 closed the last misses of R3 by routing the whole block again after the ECO repair (runs/r5_eco_reroute.rst). Its predecessors are recorded in runs/README.rst.
+Run R7 rebuilt 1.0 from an empty build folder on a new machine with the committed flow. Its flow timing equals R5's, every own check passed on it, and `signoff run signoff/lmla.toml --release` on that build gave SIGNOFF PASS (29 checks passed, 5 not applicable; setup +7.6 ps at SS, hold +5.3 ps at FF, the same figures as R6). R5 and R6, recorded in runs/README.rst, are the runs that closed and released 1.0.
 
 Open and weak points:
 
-- The ECO stage locks every cell that the repair did not add or resize, but it routes every net again from the kept guides (about 48 minutes). Routing only the touched nets, with the rest held as special wiring, left sign-off rule violations in R3 and in the R4 trial, so no ECO that keeps the other nets' wires is in the flow.
+- Release 1.1 is not signed off. Its ECO route (flow/eco1_route.tcl) keeps every other net as wiring. Three attempts were made in run R7. In the first two the router also repaired about 145 markers on clock nets that its view of the 1.0 wiring holds all over the die, and did not converge. With the clock nets' non-default rule off for the route, the third attempt's first round left 2 violations, both at new cells placed under dense M2 and M3 wiring. No routed database exists yet, and every layout check of lmla_eco1 is in signoff/pending. The next step places the new cells away from other nets' M2 and M3 wiring (runs/r7_eco1.rst).
+- The 1.0 ECO stage locks every cell that the repair did not add or resize, but it routes every net again from the kept guides (about 48 minutes).
 - The DRC deck samples windows. 328 of the die's 920 windows have been judged on this layout, all clean, and 592 have not.
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
 - Hold at FF is +5.3 ps and the worst slew pin is 0.5 ps under its limit at FF, so small changes near those paths need a new check.
@@ -50,6 +51,19 @@ Release 1.0 of `lmla` is the layout that commit ca8db16 builds. One `make signof
 | static IR drop | at most 3% per rail | 0.685% (estimate: fakeram power from typical Liberty) | sign-off ir, R6, ca8db16 |
 | power at the workload | | 101.0 mW (estimate, 92.4 mW of it fakeram Liberty power) | sign-off power, R6, ca8db16 |
 | rule report | clean | clean: no trunk wire below M6 away from pins on 141 trunk nets, padding and reserved tracks clean | own rule report, R6, ca8db16 |
+
+## Release 1.1 (not signed off)
+
+Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERROR while run is set, and its ID reads 0x4C4D1F02 (doc/interface.rst gives the behaviour and how 1.0 differs). It is made as an ECO on the 1.0 final database, so rtl/, the 1.0 testbench, constraints and flow stay as they are and make still builds 1.0. The RTL and testbench changes are eco/rtl.patch and eco/tb.patch, which `make eco1-src` applies to a copy in build/eco1/src. flow/eco1_patch.tcl puts 11 gates on fill next to their nets, removes only the 13 fill cells under them and moves no cell, and flow/eco1_route.tcl routes the 20 changed signal nets with every other net kept as wiring. Its route is not yet clean, so 1.1 has no routed database, views or layout sign-off. signoff/lmla_eco1.toml includes the locked limits and holds ports, pins, pin order, outline, placement and the clock tree to 1.0 with `[frozen]`.
+
+| target | limit | measured | run and commit |
+|---|---|---|---|
+| function on the 1.1 sources | bench, coverage, mutants | twelve runs pass (sustained 2.882, peak 4.000, latency 10); 99.4% of lines, 98.6% of branches; 96.7% and 85.0% of mutants caught | sign-off function checks of lmla_eco1, R7, 644228a |
+| the new checks fail on 1.0 | every run | all twelve runs fail on the 1.0 RTL (ID), the frames runs also on the accepted write | runs/b3_eco1_bench.rst, 644228a |
+| cells moved | 0 | 0 in the patch stage (not measured by sign-off) | flow/eco1_patch.tcl, R7 |
+| nets rerouted | at most 760 (1% cap) | not measured: 20 patch nets and 33 nets with M1 to M3 wiring over a new cell before routing | flow/eco1_bound.py, R7 |
+| router violations of the ECO | none | 2 after the first round of the third attempt (3, then 11 in the second attempt) | flow/eco1_route.tcl, R7 |
+| setup, hold, slew, DRC, LVS, IR, equivalence of the layout | as 1.0 | not run: no routed database | signoff/pending |
 
 ## RTL freeze
 
