@@ -113,7 +113,13 @@ flow/eco1_timing.tcl compares the worst setup and hold through every routed net 
 Sign-off
 --------
 
-``signoff run signoff/lmla_eco1.toml`` ran on the sources and the missing layout. Its function checks pass on the 1.1 sources (runs/b3_eco1_bench.rst). Every check that reads the final database or netlist cannot run, and stands in signoff/pending with this record as its reason.
+``signoff run signoff/lmla_eco1.toml -j 4`` ran on the sources and the missing layout. Lock, size, design, bench, coverage and mutants pass on the 1.1 sources (runs/b3_eco1_bench.rst), and gatesim passes its 12 runs on the synthesized 1.1 netlist. Every check that reads the final database or netlist cannot run, and stands in signoff/pending with this record as its reason:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lmla_eco1 (not signed off): 6 passed; open: gatesim, equiv, rtl, structure, crossings,
+   frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+   clocks, electrical, sdc, constrained, exceptions, goals, record; not applicable: rebuilt, levels, faults
 
 The sign-off equivalence check was run once during development on the patched, unrouted database of a trial (the patch applied to the 1.0 global-route database with fill added), against the synthesized 1.1 RTL, and passed (6 of 6 items). That trial is not a sign-off figure.
 
@@ -122,4 +128,6 @@ What was not checked
 
 - No routed ECO database, so no fill, GDS, views, extraction, timing, DRC, LVS or frozen check of 1.1.
 - The ``nets_rerouted`` bound of signoff/lmla_eco1.toml is the 1% cap (760). Its parts from the 1.0 database are 20 patch nets and 33 nets with M1 to M3 wiring over a new cell. The allowance for the router was not measured, because no round ended clean.
+- The list of changed nets in eco1_nets.txt also names VDD and VSS, whose pins changed with the new cells and the removed fill. The route stage leaves supply nets out, and they keep their special wiring.
+- duplicates finds eight places where the new scripts repeat a few lines of older ones (the session preamble of the route scripts and the wire-shape loop of the picture scripts). They were left as they are.
 - The edit points of flow/eco1_patch.tcl are named from this build of the 1.0 database and checked against their cells. A 1.0 database built differently would stop the script.
