@@ -93,6 +93,12 @@ Attempt 3 is the committed stage. It also takes the clock nets' non-default rule
      - 2
      - 2
      - 3
+   * - 3, round 2
+     - 1,622 s
+     - 33
+     - 6
+     - 6
+     - 4
 
 Without the clock markers the router's second pass cleared all but two violations. Both are the ECO's, and both were already in attempt 2:
 
@@ -101,7 +107,7 @@ Without the clock markers the router's second pass cleared all but two violation
    Short                net:_057296_ net:eco1_lock_addr_4_net   (77.040, 203.227) on M3
    Lef58CutSpacingTable net:_006955_                            (133.542, 218.664) on V3
 
-The short lies on the M3 run of ``eco1_lock_addr_4_net`` towards ``eco1_lock_select``, and the cut spacing at ``eco1_lock_addr_3_2``, which the patch placed next to the ``addr_q[2]`` flop under the via stack of ``_006955_`` (``addr_q[3]``). Round 2 of attempt 3 was running when this record was written, and its result is not part of it. Every layout check of lmla_eco1 waits for a routed database.
+The short lies on the M3 run of ``eco1_lock_addr_4_net`` towards ``eco1_lock_select``, and the cut spacing at ``eco1_lock_addr_3_2``, which the patch placed next to the ``addr_q[2]`` flop under the via stack of ``_006955_`` (``addr_q[3]``). Round 2 of attempt 3 released the three nets and ended with 6 violations on the same two spots: the M3 short of ``eco1_lock_addr_4_net`` came back against ``net6833`` as well, with three end-of-line markers, and the V3 cut spacing on ``_006955_`` stayed. We stopped round 3 at its start, before the end of this session. Every layout check of lmla_eco1 waits for a routed database.
 
 The cause of the two that remain is the placement of the new cells. flow/eco1_bound.py found 33 nets with M2 or M3 wiring over the new cells. The next step places each new cell where no M2 or M3 wire of another net lies over it, using the same test, and routes again with attempt 3's stage.
 

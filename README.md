@@ -16,7 +16,7 @@ Run R7 rebuilt 1.0 from an empty build folder on a new machine with the committe
 
 Open and weak points:
 
-- Release 1.1 is not signed off. Its ECO route (flow/eco1_route.tcl) keeps every other net as wiring. Three attempts were made in run R7. In the first two the router also repaired about 145 markers on clock nets that its view of the 1.0 wiring holds all over the die, and did not converge. With the clock nets' non-default rule off for the route, the third attempt's first round left 2 violations, both at new cells placed under dense M2 and M3 wiring. No routed database exists yet, and every layout check of lmla_eco1 is in signoff/pending. The next step places the new cells away from other nets' M2 and M3 wiring (runs/r7_eco1.rst).
+- Release 1.1 is not signed off. Its ECO route (flow/eco1_route.tcl) keeps every other net as wiring. Three attempts were made in run R7. In the first two the router also repaired about 145 markers on clock nets that its view of the 1.0 wiring holds all over the die, and did not converge. With the clock nets' non-default rule off for the route, the third attempt's rounds left 2 and then 6 violations, all at two new cells placed under dense M2 and M3 wiring. No routed database exists yet, and every layout check of lmla_eco1 is in signoff/pending. The next step places the new cells away from other nets' M2 and M3 wiring (runs/r7_eco1.rst).
 - The 1.0 ECO stage locks every cell that the repair did not add or resize, but it routes every net again from the kept guides (about 48 minutes).
 - The DRC deck samples windows. 328 of the die's 920 windows have been judged on this layout, all clean, and 592 have not.
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
@@ -62,7 +62,7 @@ Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERRO
 | the new checks fail on 1.0 | every run | all twelve runs fail on the 1.0 RTL (ID), the frames runs also on the accepted write | runs/b3_eco1_bench.rst, 644228a |
 | cells moved | 0 | 0 in the patch stage (not measured by sign-off) | flow/eco1_patch.tcl, R7 |
 | nets rerouted | at most 760 (1% cap) | not measured: 20 patch nets and 33 nets with M1 to M3 wiring over a new cell before routing | flow/eco1_bound.py, R7 |
-| router violations of the ECO | none | 2 after the first round of the third attempt (3, then 11 in the second attempt) | flow/eco1_route.tcl, R7 |
+| router violations of the ECO | none | 2, then 6 in the third attempt's rounds, all at two new cells (3, then 11 in the second attempt) | flow/eco1_route.tcl, R7 |
 | setup, hold, slew, DRC, LVS, IR, equivalence of the layout | as 1.0 | not run: no routed database | signoff/pending |
 
 ## RTL freeze
