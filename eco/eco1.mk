@@ -55,10 +55,13 @@ $(ECO1_FLOW)/stamps/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call eco1_stamp,eco1_patch,$(ECO1_START) flow/eco1_patch.tcl $(FLOW_CORNERS)))
+$(eval $(call eco1_stamp,eco1_patch,$(ECO1_START) flow/eco1_patch.tcl flow/eco1_wires.py $(FLOW_CORNERS)))
 $(eval $(call eco1_stamp,eco1_route,$(ECO1_FLOW)/eco1_patch.odb flow/eco1_route.tcl flow/eco1_bound.py flow/trunk_procs.tcl $(FLOW_CORNERS)))
 
 $(ECO1_FLOW)/eco1_patch.odb: $(ECO1_FLOW)/stamps/eco1_patch.sha256
+	openroad -python -exit flow/eco1_wires.py $(ECO1_START) $(ECO1_FLOW)/eco1_wires.txt \
+	  > $(ECO1_FLOW)/eco1_wires.log 2>&1 || { tail -20 $(ECO1_FLOW)/eco1_wires.log; exit 1; }
+	tail -1 $(ECO1_FLOW)/eco1_wires.log
 	$(call ECO1_OPENROAD,eco1_patch)
 
 $(ECO1_FLOW)/eco1_route.odb: $(ECO1_FLOW)/stamps/eco1_route.sha256

@@ -66,6 +66,7 @@ proc fanin_registers {inst depth} {
 # New cells are named eco1_* and their new nets eco1_*_net, so that the
 # records and the frozen check can pick them out.
 set new_cells {}
+set anchor_cells [dict create]
 proc new_cell {name master pins} {
   global new_cells
   set block [ord::get_db_block]
@@ -143,11 +144,18 @@ if {[[pin_net $error_driver Y] getName] ne "rsp_error"} {
 lassign [split_at_driver $error_driver Y rsp_error] rsp_error rsp_error_raw
 
 new_cell lock_run INVx1_ASAP7_75t_R [list A $run_n Y new]
-new_cell lock_addr_3_2 NOR2x1_ASAP7_75t_R [list A $addr3_n B $addr2_n Y new]
 new_cell lock_addr_4 INVx1_ASAP7_75t_R [list A $addr4_n Y new]
+# The addr_q[3] flop lies some 95 um from the addr_q[2] flop and 75 um from
+# the addr_q[4] flop, where the rest of the lock stands. A buffer next to it
+# drives those wires, so that its QN keeps local loads only: driven from QN,
+# they gave its pins 0.53 ns of slew at SS (run R8's first ECO layout),
+# against a limit of 0.32 ns.
+new_cell addr_3_far BUFx4_ASAP7_75t_R [list A $addr3_n Y new]
+dict set anchor_cells eco1_addr_3_far $addr3_flop
+new_cell lock_addr_3_2 NOR2x1_ASAP7_75t_R [list A [net_named eco1_addr_3_far_net] B $addr2_n Y new]
 new_cell lock_select AO22x1_ASAP7_75t_R [list \
   A1 $addr4_n A2 [net_named eco1_lock_addr_3_2_net] \
-  B1 [net_named eco1_lock_addr_4_net] B2 $addr3_n Y new]
+  B1 [net_named eco1_lock_addr_4_net] B2 [net_named eco1_addr_3_far_net] Y new]
 new_cell lock AND2x2_ASAP7_75t_R [list A [net_named eco1_lock_run_net] B [net_named eco1_lock_select_net] Y new]
 new_cell lock_n NAND2x1_ASAP7_75t_R [list A [net_named eco1_lock_run_net] B [net_named eco1_lock_select_net] Y new]
 new_cell register_write AND2x2_ASAP7_75t_R [list A $register_write_raw B [net_named eco1_lock_n_net] Y $register_write]
@@ -177,10 +185,29 @@ new_cell id_bit1 OR2x2_ASAP7_75t_R [list A $bit1_next B $id_read Y $bit1_fed]
 
 puts "ECO cells added: [llength $new_cells]"
 
+# CHANGED NETS
+# The nets whose pins changed, found before placement: the fill cells under
+# the new cells carry only the supplies.
+set changed {}
+set changed_names [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $terms]} {
+    lappend changed $net
+    dict set changed_names $name 1
+  }
+}
+
 # PLACEMENT ON FILL
 # Every row is filled, so each new cell takes the nearest run of fill that is
 # wide enough, next to the cells it connects to. Only that fill is removed.
-# Existing cells are not moved.
+# Existing cells are not moved. The run also leaves one site of fill on each
+# side of the cell, so that the padding rule holds for the new cell and for
+# its neighbours (a flop beside a new cell failed it in run R8).
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows [$block getRows]
 set row_cells [dict create]
@@ -192,7 +219,14 @@ foreach inst [$block getInsts] {
   dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 
+# A new cell stands at the median of the cells on its nets, or next to the
+# one cell that anchor_cells names for it.
 proc anchor_point {cell} {
+  global anchor_cells
+  if {[dict exists $anchor_cells [$cell getName]]} {
+    set box [[dict get $anchor_cells [$cell getName]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   set xs {}
   set ys {}
   foreach iterm [$cell getITerms] {
@@ -232,6 +266,58 @@ proc fill_under {row_y x_low x_high} {
 
 set removed_fill {}
 set search [expr {30 * [$block getDbUnitsPerMicron]}]
+
+# Wiring that stays: no net that keeps its wires may run on M1 to M3 over a
+# new cell, or within one site of its sides. In run R7 the router left
+# violations at the two new cells that stood under such wiring, and moved the
+# nets above the others. The spans come from flow/eco1_wires.py, and only
+# those near a new cell's nets are kept here.
+# A cell whose nets reach only other new cells has no anchor yet: it lands
+# within the search reach of one that has, so twice the reach is read.
+set anchors {}
+foreach cell $new_cells {
+  set anchor [anchor_point $cell]
+  if {[lindex $anchor 0] ne {}} {
+    lappend anchors $anchor
+  }
+}
+set reach [expr {2 * $search + 10000}]
+set wire_spans [dict create]
+set span_file [open $eco_build/eco1_wires.txt]
+set span_count 0
+while {[gets $span_file line] >= 0} {
+  lassign $line row_y x_low x_high name
+  if {[dict exists $changed_names $name]} {
+    continue
+  }
+  foreach anchor $anchors {
+    if {abs($row_y - [lindex $anchor 1]) <= $reach && $x_high >= [lindex $anchor 0] - $reach &&
+        $x_low <= [lindex $anchor 0] + $reach} {
+      dict lappend wire_spans $row_y [list $x_low $x_high $name]
+      incr span_count
+      break
+    }
+  }
+}
+close $span_file
+if {$span_count == 0} {
+  error "No wiring read from $eco_build/eco1_wires.txt near the new cells"
+}
+puts "Wiring spans near the new cells: $span_count"
+
+proc wiring_over {row_y x_low x_high} {
+  global wire_spans site_width
+  if {![dict exists $wire_spans $row_y]} {
+    return {}
+  }
+  foreach span [dict get $wire_spans $row_y] {
+    lassign $span low high name
+    if {$high > $x_low - $site_width && $low < $x_high + $site_width} {
+      return $name
+    }
+  }
+  return {}
+}
 foreach cell $new_cells {
   lassign [anchor_point $cell] anchor_x anchor_y
   set width [[$cell getMaster] getWidth]
@@ -252,13 +338,14 @@ foreach cell $new_cells {
         continue
       }
       set found [fill_under $row_y $x [expr {$x + $width}]]
-      if {$found ne {}} {
+      if {$found ne {} && [fill_under $row_y [expr {$x - $site_width}] [expr {$x + $width + $site_width}]] ne {} &&
+          [wiring_over $row_y $x [expr {$x + $width}]] eq {}} {
         set best [list $cost $x $row_y [$row getOrient] [lindex $found 1]]
       }
     }
   }
   if {$best eq {}} {
-    error "No fill wide enough near [$cell getName]"
+    error "No fill wide enough and free of wiring near [$cell getName]"
   }
   lassign $best cost x row_y orient fill
   set entries [dict get $row_cells $row_y]
@@ -282,17 +369,6 @@ puts "Fill removed under the new cells: [llength $removed_fill]"
 # WIRES OF THE CHANGED NETS
 # A net whose pins changed loses its wires, and the incremental global route
 # gives it new guides. Every other net keeps its wires.
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  set terms {}
-  foreach iterm [$net getITerms] {
-    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $terms]} {
-    lappend changed $net
-  }
-}
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -30,9 +30,16 @@ foreach name $routed {
   }
   foreach corner {slow fast} {
     foreach {side delay} {setup max hold min} {
-      set path [find_timing_paths -path_delay $delay -through $net -scenes $corner]
-      if {$path ne ""} {
-        set value [get_property $path slack]
+      # One path end comes back for each path group that the net reaches.
+      set paths [find_timing_paths -path_delay $delay -through $net -scenes $corner]
+      if {$paths ne ""} {
+        set value {}
+        foreach path $paths {
+          set each [get_property $path slack]
+          if {$value eq {} || $each < $value} {
+            set value $each
+          }
+        }
         dict set slack "$corner $side $name" $value
         puts $figures [format "%s %s %s %.1f" $corner $side $name $value]
       }

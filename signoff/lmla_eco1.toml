@@ -13,8 +13,7 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_1117_2614", "FILLER_741_1068", "FILLER_747_1042", "FILLER_750_1550", "FILLER_751_1553", "FILLER_752_1552", "FILLER_752_1558", "FILLER_753_2060", "FILLER_755_2052", "FILLER_755_2074", "FILLER_765_2599", "FILLER_765_2613", "FILLER_806_2455"]
-reason = "Release 1.1 is patched into the 1.0 final database. The 13 fill cells listed are the only start cells that the patch removes: its 11 new cells (eco1_*) stand where they were, as flow/eco1_patch.tcl reports in eco1_removed_fill.txt. No gate of the 1.0 logic is removed, because the patch puts gates in front of the register write enable, the answer and two read-data bits and leaves no gate without a load."
+reason = "Release 1.1 is patched into the 1.0 final database. The patch adds 12 cells (eco1_*) on fill and removes no gate of the 1.0 logic, because it puts gates in front of the register write enable, the answer and two read-data bits and leaves no gate without a load. The fill under the new cells is removed, and the frozen check does not count fill (run R8 listed the removed fill cells here, and the check failed them as matching no change)."
 
 [[goal]]
 figure = "cells_moved"
