@@ -258,9 +258,14 @@ The slave does not support:
 Release 1.1
 -----------
 
-Release 1.1 is the 1.0 layout with one functional ECO (interface.rst gives the behaviour and how 1.0 differs). It is not signed off, and its views have not been written: the ECO route has not yet given a routed database (runs/r7_eco1.rst). The chip team should integrate the 1.0 views until then.
+Release 1.1 is the 1.0 layout with one functional ECO (interface.rst gives the behaviour and how 1.0 differs). Its views come from the same scripts, written from the ECO database into build/eco1/flow/views with their own manifest (``make eco1-views``, then ``make FLOW_BUILD=build/eco1/flow views-manifest`` as ``make signoff`` runs it). runs/r8_eco1_route.rst records the run that made them. The outline, pins, pin order, placement of every 1.0 cell and the clock tree's cells and sinks stay those of 1.0, and sign-off's frozen check holds them to it.
 
-When they exist, the views come from the same scripts, written from the ECO database into build/eco1/flow/views with their own manifest. The outline, pins, pin order, placement of every 1.0 cell and the clock tree stay those of 1.0, and sign-off's frozen check holds them to it. The netlist gains 11 cells (``eco1_*``) and loses 13 fill cells, and the GDS and the SPEF change where the patch's nets and their neighbours are routed again. The Liberty models can change only in the arcs of the AHB inputs into ``hrdata[1:0]``, which gain one gate.
+How the 1.1 views differ from 1.0's, as compared in run R8:
+
+- lmla.lef is the same file, byte for byte.
+- lmla.v gains 12 cells (``eco1_*``) and the nets between them. The fill in the GDS differs where the new cells stand.
+- lmla.spef differs on the 21 patch nets and on the nets that the router moved beside them, among them wires of the ``ahb_hclk`` tree near the new cells.
+- In the Liberty models, the setup arcs of the AHB address and control inputs grow by up to 35 ps at SS, 18 ps at TT and 10 ps at FF, because the ID read path now passes one more gate before ``hrdata[1:0]``. Every other arc moves by 2.1 ps at most (SS): the AHB hold and clock-to-output arcs by 1.7 to 2.1 ps, those of ``core_rst_n`` by up to 1.7 ps, and the lane ports by under 0.1 ps. The models were compared table by table with a script that is not part of the project.
 
 What the views leave out
 ------------------------

@@ -123,10 +123,22 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 73,397 placed + 11 (1.1)
      - 85,747
 
+   * - R8
+     - 1.0 database of R7; ECO patch and route of 4e2b9f4
+     - 1.1: patch, ECO route, fill, GDS, views, record and release sign-off runs
+     - 1.1: +7.5 (sign-off, SS)
+     - 0
+     - 1.1: +11.9 SS, +5.3 FF (sign-off)
+     - 0
+     - 1.1: 0 router violations of the ECO after one round; DRC deck 0 markers in 184 of 920 windows; LVS passed
+     - 73,397 placed + 12 (1.1)
+     - 85,747
+
 runs/signoff.csv holds the main figures of the last record run. It is written by ``signoff run signoff/lmla.toml --record`` (R6's record run) and compared by the check ``record`` in later runs and by the release run.
 
 Records:
 
+- r8_eco1_route.rst: the routed 1.1 database: placement of the new cells away from kept wiring, the first layout's slew and padding misses, and the second layout's sign-off
 - r7_eco1.rst: release 1.1 as an ECO on the 1.0 layout, the patch and the two route attempts
 - b3_eco1_bench.rst: the 1.1 testbench, its runs, mutants and coverage
 - t1_first_synthesis.rst: cell count at 64 bins, the choice of 32 bins, and the test_mode bypass

@@ -19,12 +19,14 @@ reason = "Release 1.1 is patched into the 1.0 final database. The patch adds 12 
 figure = "cells_moved"
 max = 0
 
-# The 1.0 database gives 20 patch nets and 33 nets with M1 to M3 wiring
-# over a new cell. The router's allowance is not measured yet, so the bound
-# is the cap of 1% of the block's 76,065 nets.
+# 21 nets change pins in the patch, and none of the kept nets has M1 to M3
+# wiring over a new cell. The router moved 46 neighbours beside them in run
+# R8 (67 in all; 66 with the 20 patch nets of R8's first layout). The bound
+# leaves 13 nets over the measured figure, far under the cap of 1% of the
+# block's 76,065 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 760
+max = 80
 
 [[mode]]
 name = "func"
