@@ -211,12 +211,12 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - Every row of the 1.0 layout is filled, so each new cell lands on fill under wiring. The router then also moves neighbours and clock trunks.
      - serious
      - The rerouted nets are bounded by the patch's nets, every net with M1 to M3 wiring over a new cell, and an allowance measured in a trial, all taken from the 1.0 database.
-     - ``nets_rerouted`` goal of signoff/lmla_eco1.toml. In run R7 the 1.0 database gave 20 patch nets and 33 nets with M1 to M3 wiring over a new cell. The allowance was not measured, because no route ended clean, so the goal holds the 1% cap of 760 of the block's 76,065 nets
+     - ``nets_rerouted`` goal of signoff/lmla_eco1.toml. In run R7 the 1.0 database gave 20 patch nets and 33 nets with M1 to M3 wiring over a new cell, and no route ended clean. From run R8 the patch places each new cell where no kept net has M1 to M3 wiring over it (0 such nets); sign-off measured 67 rerouted nets (21 patch nets, 46 neighbours), and the goal is 80
    * - L3
      - Routing with every other net kept as regular wiring stopped in R2 with 189 violations after several whole-die passes of about ten minutes.
      - serious
      - The ECO route runs at most three rounds of detailed routing. After a round that leaves violations, the nets named in them lose their wires and are routed in the next round. After the third the stage stops with the report.
-     - stop rule of flow/eco1_route.tcl, sign-off routing and drc checks of lmla_eco1. In run R7 the third attempt's first round left 2 violations of the ECO (runs/r7_eco1.rst), so this row is open
+     - stop rule of flow/eco1_route.tcl, sign-off routing and drc checks of lmla_eco1. In run R7 the third attempt's first round left 2 violations of the ECO (runs/r7_eco1.rst). In run R8, with the new cells away from kept wiring, the first round ended with none, and sign-off's routing and drc passed (runs/r8_eco1_route.rst)
    * - L4
      - Clock trunks ripped up by the router must stay on M6 and M7.
      - serious
@@ -232,3 +232,8 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - minor
      - Each cut gets an assertion in the scan shift simulation. The ``u_config`` registers and ``u_bridge.u_req_sync.sync_q`` take their scan input in every shift cycle, and ``ahb_hresetn`` stays high with its synchronizer into the core domain inactive in every shift cycle.
      - three assertions in scripts/scan_flush
+   * - L7
+     - A new cell on fill can end next to a flop, and a new load far from a flop hangs a long wire on its weak output. Both were found on run R8's first ECO layout: the padding rule failed beside ``eco1_lock_n``, and the ``addr_q[3]`` flop's QN net reached 0.53 ns of slew at SS against 0.32 ns.
+     - serious
+     - The placement keeps one site of fill on each side of every new cell. A BUFx4 next to the ``addr_q[3]`` flop drives the lock's far inputs, so that QN keeps its local loads only.
+     - rule report (padding) in ``make eco1-own-checks``, sign-off electrical of lmla_eco1; both pass on R8's second layout

@@ -134,7 +134,7 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 73,397 placed + 12 (1.1)
      - 85,747
 
-runs/signoff.csv holds the main figures of the last record run. It is written by ``signoff run signoff/lmla.toml --record`` (R6's record run) and compared by the check ``record`` in later runs and by the release run.
+runs/signoff.csv holds the main figures of the last record run of each configuration. ``signoff run signoff/lmla.toml --record`` writes the lmla rows (R6's record run; R8's record run wrote the same figures), ``signoff run signoff/lmla_eco1.toml --record`` the lmla_eco1 rows (R8). The check ``record`` compares them in later runs and in the release runs.
 
 Records:
 

@@ -60,7 +60,40 @@ The patch adds 12 cells and removes no gate; 18 fill cells make room for them, a
 
 The route stage's first round ended clean again: 96 violations after the first pass, none after the second, 1,872 s at 8 threads, peak 35.4 GB. Only the 21 patch nets lost their wires (eco1_released_nets.txt). The final stage (1.0's final.tcl on the ECO database) found 498 router markers before and after fill, the same count as on the 1.0 database, placed 39 fill cells in the gaps, and wrote the GDS and SPEF.
 
-@@SECOND
+flow/eco1_timing.tcl then extracted the start and the ECO database alike and timed both: worst setup +7.6 ps and +7.4 ps at SS, hold +11.8 and +11.9 ps at SS, +5.3 and +5.3 ps at FF. Every path through a routed net keeps at least 12 ps of hold or its start slack (the worst, ``_000880_`` at FF, has 17.8 ps), and the worst setup through a routed net is +167 ps at SS.
+
+Sign-off of the second layout, ``signoff run signoff/lmla_eco1.toml -j 7 --record`` (the layout of commit 4e2b9f4; the record is commit 24c9dc1):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1912 s
+   figures: ... cell_area_um2=9654.8 wire_length_um=5.9627e+05 power_mw=100.99 period_ns=1.176
+            setup_slack_ns=0.00743 hold_slack_ns=0.005332 ...
+   SIGNOFF PASS lmla_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen figures: cells_added 12, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 67 (the 21 patch nets and 46 neighbours that the router moved). Hold at SS is +11.9 ps, at TT +8.8 ps; IR drop 0.69% (4.8 mV). The ``nets_rerouted`` goal of signoff/lmla_eco1.toml is set to 80 from this figure.
+
+The own checks of the ECO database (``make eco1-own-checks``: rule report, final check, port skew at three corners, views, reset X and the scan flush of the final netlist) all passed on this layout. ``signoff run signoff/lmla.toml -j 8 --record`` on the 1.0 database of the same build gave SIGNOFF PASS with the figures of R6 and R7, so the lmla rows of runs/signoff.csv did not change.
+
+Release runs
+------------
+
+With the record committed (24c9dc1), one ``make signoff SIGNOFF_FLAGS=--release`` on the same build rebuilt nothing, since no stage's inputs had changed, and ran both sign-off runs, every own check on both databases and both manifests, in about 65 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS lmla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS lmla_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   Own checks passed: check-floorplan rule-report check-final port-skew reset-x scan-flush-final check-views
+   Own checks of the ECO database passed: rule-report check-final port-skew check-views reset-x scan-flush-final
+
+The README, this record and the review rows were edited while the run went on, so the manifests that it wrote named commit 24c9dc1 with uncommitted changes. ``make views-manifest`` and ``make FLOW_BUILD=build/eco1/flow views-manifest`` wrote them again after the documents were committed; the views did not change.
 
 runs/r8_eco1.png shows the window of the new cells in the final ECO database (``make eco1-picture``): the 12 new cells in red, the routed patch nets in blue, other cells outlined and other signal wiring in light grey.
 
@@ -69,4 +102,5 @@ What was not checked
 
 - The DRC deck judges 184 of the die's 920 windows in a run. No further draws were made on the 1.1 layout.
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
+- The CI was not run on a clean clone in R8. The change touches none of the files that ``make ci`` runs, except eco/eco1.mk, whose recipes ``make -n ci`` read without error.
 - flow/eco1_patch.tcl names its edit points from this build of the 1.0 database and checks each against its cell. A 1.0 database built differently stops the script.

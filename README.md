@@ -10,15 +10,15 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Release 1.0 is signed off (below). Release 1.1, a functional ECO on the 1.0 layout, is not signed off: its RTL, testbench and sign-off configuration are done and pass their function checks, but the ECO route has not yet given a routed database (run R7, runs/r7_eco1.rst).
+Release 1.0 and release 1.1 are signed off (below). Release 1.1 is a functional ECO on the 1.0 layout: in run R8 its routed database passed `signoff run signoff/lmla_eco1.toml` in a record run and then, with 1.0, in one `make signoff SIGNOFF_FLAGS=--release` (runs/r8_eco1_route.rst).
 
-Run R7 rebuilt 1.0 from an empty build folder on a new machine with the committed flow. Its flow timing equals R5's, every own check passed on it, and `signoff run signoff/lmla.toml --release` on that build gave SIGNOFF PASS (29 checks passed, 5 not applicable; setup +7.6 ps at SS, hold +5.3 ps at FF, the same figures as R6). R5 and R6, recorded in runs/README.rst, are the runs that closed and released 1.0.
+Run R7 rebuilt 1.0 from an empty build folder on a new machine with the committed flow. Its flow timing equals R5's, every own check passed on it, and `signoff run signoff/lmla.toml --release` on that build gave SIGNOFF PASS (29 checks passed, 5 not applicable; setup +7.6 ps at SS, hold +5.3 ps at FF, the same figures as R6). R5 and R6, recorded in runs/README.rst, are the runs that closed and released 1.0. R8 signed off 1.0 again on the same build, in its record and release runs.
 
 Open and weak points:
 
-- Release 1.1 is not signed off. Its ECO route (flow/eco1_route.tcl) keeps every other net as wiring. Three attempts were made in run R7. In the first two the router also repaired about 145 markers on clock nets that its view of the 1.0 wiring holds all over the die, and did not converge. With the clock nets' non-default rule off for the route, the third attempt's rounds left 2 and then 6 violations, all at two new cells placed under dense M2 and M3 wiring. No routed database exists yet, and every layout check of lmla_eco1 is in signoff/pending. The next step places the new cells away from other nets' M2 and M3 wiring (runs/r7_eco1.rst).
+- Release 1.1's patch script names its edit points from this build of the 1.0 database and checks each against its cell, so a 1.0 database built differently stops it. Its placement puts new cells up to 14 um from their nets, on fill with no kept wiring over it, and one buffer drives the far inputs of the lock from the `addr_q[3]` flop.
 - The 1.0 ECO stage locks every cell that the repair did not add or resize, but it routes every net again from the kept guides (about 48 minutes).
-- The DRC deck samples windows. 328 of the die's 920 windows have been judged on this layout, all clean, and 592 have not.
+- The DRC deck samples windows. 328 of the die's 920 windows have been judged on the 1.0 layout, all clean, and 592 have not. On the 1.1 layout the sign-off runs judged the default sample of 184 windows, all clean, and no further draws were made.
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
 - Hold at FF is +5.3 ps and the worst slew pin is 0.5 ps under its limit at FF, so small changes near those paths need a new check.
 - The prover decides mutant 24 (crossbar priority compare) within its CPU limit in some runs and not in others. It counted as a survivor in R5's run.
@@ -52,18 +52,25 @@ Release 1.0 of `lmla` is the layout that commit ca8db16 builds. One `make signof
 | power at the workload | | 101.0 mW (estimate, 92.4 mW of it fakeram Liberty power) | sign-off power, R6, ca8db16 |
 | rule report | clean | clean: no trunk wire below M6 away from pins on 141 trunk nets, padding and reserved tracks clean | own rule report, R6, ca8db16 |
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
-Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERROR while run is set, and its ID reads 0x4C4D1F02 (doc/interface.rst gives the behaviour and how 1.0 differs). It is made as an ECO on the 1.0 final database, so rtl/, the 1.0 testbench, constraints and flow stay as they are and make still builds 1.0. The RTL and testbench changes are eco/rtl.patch and eco/tb.patch, which `make eco1-src` applies to a copy in build/eco1/src. flow/eco1_patch.tcl puts 11 gates on fill next to their nets, removes only the 13 fill cells under them and moves no cell, and flow/eco1_route.tcl routes the 20 changed signal nets with every other net kept as wiring. Its route is not yet clean, so 1.1 has no routed database, views or layout sign-off. signoff/lmla_eco1.toml includes the locked limits and holds ports, pins, pin order, outline, placement and the clock tree to 1.0 with `[frozen]`.
+Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERROR while run is set, and its ID reads 0x4C4D1F02 (doc/interface.rst gives the behaviour and how 1.0 differs). It is the layout that commit 24c9dc1 builds with `make eco1`, as an ECO on the 1.0 final database: rtl/, the 1.0 testbench, constraints and flow stay as they are, and make still builds 1.0. The RTL and testbench changes are eco/rtl.patch and eco/tb.patch, which `make eco1-src` applies to a copy in build/eco1/src. flow/eco1_patch.tcl adds 12 gates on fill, each where no kept net has M1 to M3 wiring over it and with a free site on each side, removes no gate and moves no cell; flow/eco1_route.tcl routes the 21 changed nets with every other net kept as wiring, and its first round ended clean. signoff/lmla_eco1.toml includes the locked limits and holds ports, pins, pin order, outline, placement and the clock tree to 1.0 with `[frozen]`. The 1.1 views are in build/eco1/flow/views with their manifest; doc/integration.rst says how they differ from 1.0's.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| function on the 1.1 sources | bench, coverage, mutants | twelve runs pass (sustained 2.882, peak 4.000, latency 10); 99.4% of lines, 98.6% of branches; 96.7% and 85.0% of mutants caught | sign-off function checks of lmla_eco1, R7, 644228a |
+| sign-off of lmla_eco1 | SIGNOFF PASS | SIGNOFF PASS: 29 passed in the record run, 30 in the release run (record compared) | R8, record and release runs on the build of 24c9dc1 |
+| function on the 1.1 sources | bench, coverage, mutants | twelve runs pass (sustained 2.882, peak 4.000, latency 10); 99.4% of lines, 98.6% of branches; 100% and 85.0% of mutants caught | sign-off of lmla_eco1, R8, 24c9dc1 |
 | the new checks fail on 1.0 | every run | all twelve runs fail on the 1.0 RTL (ID), the frames runs also on the accepted write | runs/b3_eco1_bench.rst, 644228a |
-| cells moved | 0 | 0 in the patch stage (not measured by sign-off) | flow/eco1_patch.tcl, R7 |
-| nets rerouted | at most 760 (1% cap) | not measured: 20 patch nets and 33 nets with M1 to M3 wiring over a new cell before routing | flow/eco1_bound.py, R7 |
-| router violations of the ECO | none | 2, then 6 in the third attempt's rounds, all at two new cells (3, then 11 in the second attempt) | flow/eco1_route.tcl, R7 |
-| setup, hold, slew, DRC, LVS, IR, equivalence of the layout | as 1.0 | not run: no routed database | signoff/pending |
+| setup at SS (estimate: typical SRAM views) | 0 ps | +7.4 ps | sign-off, R8, 24c9dc1 |
+| hold at SS / TT / FF | 0 ps | +11.9 / +8.8 / +5.3 ps | sign-off, R8, 24c9dc1 |
+| slew, capacitance | Liberty limits | no pin over (electrical 13 of 13) | sign-off, R8, 24c9dc1 |
+| equivalence with the 1.1 RTL, DRC, LVS | pass | pass (DRC deck: 184 of 920 windows, no marker) | sign-off, R8, 24c9dc1 |
+| IR drop | 3.0% | 0.69% (4.8 mV, estimate) | sign-off, R8, 24c9dc1 |
+| cells moved | 0 | 0 (12 added, 0 removed, 0 resized) | sign-off frozen, R8, 24c9dc1 |
+| nets rerouted | at most 80 | 67 (21 patch nets, 46 neighbours) | sign-off frozen, R8, 24c9dc1 |
+| router violations of the ECO | none | 0 after the first round (96 after the router's first pass) | flow/eco1_route.tcl, R8, 4e2b9f4 |
+| hold through routed nets | 12 ps or the start's slack | worst 17.8 ps at FF | flow/eco1_timing.tcl, R8, 4e2b9f4 |
+| own checks of the 1.1 database | pass | rule report, final check, port skew, views, reset X, scan flush passed | make eco1-own-checks, R8, 24c9dc1 |
 
 ## RTL freeze
 
