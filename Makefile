@@ -13,6 +13,7 @@ include flow/views.mk
 include sim/reset_x.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include flow/compact/compact.mk
 
 # BENCH AND SIGN-OFF FUNCTION CHECKS
 SIGNOFF_CORES := 8
@@ -21,16 +22,25 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # CI
-# The function checks of both releases run beside the flow, each on four
-# cores, and their logs are shown at the end.
+# The function checks of both releases run beside the flows, each on four
+# cores. The flows of lmla and of the compact run side by side through global
+# placement at four threads each, and the logs are shown at the end.
 CI_LOGS := $(BUILD)/ci
+CI_FLOW_THREADS := 4
 
 ci:
 	@mkdir -p $(CI_LOGS); status=0; started=$$(date +%s); \
 	$(MAKE) --no-print-directory bench SIGNOFF_CORES=4 > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory eco1-bench SIGNOFF_CORES=4 > $(CI_LOGS)/eco1_bench.log 2>&1 & eco1=$$!; \
 	$(MAKE) --no-print-directory model-test || status=1; \
-	$(MAKE) --no-print-directory early check-floorplan || status=1; \
+	$(MAKE) --no-print-directory compact-lock SIGNOFF_CORES=2 || status=1; \
+	$(MAKE) --no-print-directory early check-floorplan FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=2 \
+	  > $(CI_LOGS)/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory compact-early compact-check-floorplan COMPACT_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=2 \
+	  > $(CI_LOGS)/compact.log 2>&1 || status=1; \
+	wait $$flow || status=1; \
+	echo "lmla flow, early sign-off and floorplan check:"; tail -25 $(CI_LOGS)/flow.log; \
+	echo "lmla_compact flow, early sign-off and floorplan check:"; tail -25 $(CI_LOGS)/compact.log; \
 	wait $$bench || status=1; \
 	wait $$eco1 || status=1; \
 	echo "lmla function checks:"; tail -25 $(CI_LOGS)/bench.log; \
@@ -42,7 +52,7 @@ early: place-global
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place_global.odb --out $(BUILD)/signoff/early
 
 check-floorplan: place-global
-	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	FLOW_BUILD=$(FLOW_BUILD) $(CHECK_VARS) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 scan-flush: place-global
 	scripts/scan_flush --odb $(FLOW_BUILD)/place_global.odb
@@ -88,19 +98,27 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed: $(SIGNOFF_OWN_CHECKS)"
 
-# The views read the final database, so the layout is built first. Release
-# 1.1 is the ECO on the 1.0 database, and both are signed off.
+# LAYOUTS names the layouts to build and sign off, one detailed route at a
+# time (the routes share a lock file). A release takes one clean run of
+# "lmla lmla_eco1" and one of "lmla_compact"; all three in one run take about
+# eight to nine hours. The views read the final database, so the layout is
+# built first.
+LAYOUTS ?= lmla lmla_eco1 lmla_compact
+
 signoff:
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco1-views
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	$(MAKE) --no-print-directory views-manifest || status=1; \
-	$(ECO1_MAKE) views-manifest || status=1; \
+	$(if $(filter lmla lmla_eco1,$(LAYOUTS)),$(MAKE) --no-print-directory gds views || exit 1;) \
+	$(if $(filter lmla_eco1,$(LAYOUTS)),$(MAKE) --no-print-directory eco1-views || exit 1;) \
+	$(if $(filter lmla_compact,$(LAYOUTS)),$(MAKE) --no-print-directory compact-views || exit 1;) \
+	$(if $(filter lmla,$(LAYOUTS)),$(MAKE) --no-print-directory signoff-run || status=1;) \
+	$(if $(filter lmla_eco1,$(LAYOUTS)),$(MAKE) --no-print-directory eco1-signoff-run || status=1;) \
+	$(if $(filter lmla_compact,$(LAYOUTS)),$(MAKE) --no-print-directory compact-signoff-run || status=1;) \
+	$(if $(filter lmla,$(LAYOUTS)),$(MAKE) --no-print-directory own-checks || status=1;) \
+	$(if $(filter lmla_eco1,$(LAYOUTS)),$(MAKE) --no-print-directory eco1-own-checks || status=1;) \
+	$(if $(filter lmla_compact,$(LAYOUTS)),$(MAKE) --no-print-directory compact-own-checks || status=1;) \
+	$(if $(filter lmla,$(LAYOUTS)),$(MAKE) --no-print-directory views-manifest || status=1;) \
+	$(if $(filter lmla_eco1,$(LAYOUTS)),$(ECO1_MAKE) views-manifest || status=1;) \
+	$(if $(filter lmla_compact,$(LAYOUTS)),$(COMPACT_MAKE) views-manifest || status=1;) \
 	exit $$status
 
 clean:

@@ -270,3 +270,95 @@ The Python reference model (model/lmla_model.py) gives the bound, the table buil
 Two Murphi models check the crossbar's ordering rules at two lanes and two banks (``make model``, about four minutes, outside CI). The message model (window 2, reorder 3, result 1) explored 5.2 million states and the pipeline model 0.73 million, with no error. Each rule broken on purpose in a scratch copy was caught, among them a second grant to one lane, which returns two words to one lane in one cycle. The pipeline model checks one lane in full and reduces the other to free choices, runs the merge in 2 cycles instead of 9 and leaves out the intake's skid register, because two full lanes did not finish in five minutes. At two lanes the fourth window entry is not reached.
 
 The self-checking testbench ``lmla_tb`` loads the tables over AHB only, compares each result word with a model built into the testbench and checks each bound against the exact minimum over the interval. Its twelve runs (design.json) are ``workload`` with three seeds, ``peak``, ``backpressure`` (which also holds the directed case of one lane whose two oldest words go to two free banks), ``frames`` with three seeds, ``ahb``, ``reset_core``, ``reset_fabric`` and ``reset_both``. Each run includes the root interval and intervals of 1, 2, 256, 257, 511 and 512 blocks. The workload run prints the sustained rate, and the peak run the peak rate and the latency.
+
+Compact derivative (release 1.2)
+--------------------------------
+
+``lmla_compact`` is a second implementation of the 1.1 sources (the frozen RTL with eco/rtl.patch, as ``make eco1-src`` copies them) in a die of at most 74,010 um2, 85% of the 1.0 die. It keeps every target of ``lmla`` but the die area: 850 MHz at SS with the same uncertainties, hold at SS, TT and FF, the port budgets, the SLVT share, the IR drop, the layers, scan and the three manufacturability rules. The top module stays ``lmla`` and the pins keep their edges and order. Its flow is 1.0's stage scripts with two of its own in flow/compact/ (floorplan and ECO route), run in build/compact by flow/compact/compact.mk, so that no input of a 1.0 or 1.1 stage changes.
+
+Outline
+~~~~~~~
+
+flow/compact/floorplan.tcl derives the outline from the cap, not from a utilization. The core keeps 1.0's margin of four rows (1.08 um) on each side and a west edge 1.8 times the north edge, so the core width w solves (w + 2.16)(1.8 w + 2.16) = 74,010, which gives w = 201.093 um. The width is rounded down to the 0.054 um site and the height, 1.8 w, down to the 0.27 um row, so rounding can only shrink the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact
+     - release 1.0
+   * - core
+     - 201.042 x 361.800 um (72,737 um2), west edge 1.800 times the north edge
+     - 218.268 x 392.850 um (85,747 um2)
+   * - die
+     - 203.202 x 363.960 um, 73,957 um2 (cap 74,010)
+     - 220.428 x 395.010 um, 87,071 um2
+   * - starting utilization
+     - 61.3%: 8,583 um2 of cells (flops as SDFHx1) from the compact's synthesis of the 1.1 sources, and 36,020 um2 of macros
+     - 52.0%
+
+The floorplan check holds the compact to 61.3% within 1 point, to 1:1.8 within 5% (1:1.71 to 1:1.89) and to the die cap; the final check allows 18 points of growth over the start, as for 1.0 (79.3% here, 70% there).
+
+Regions
+~~~~~~~
+
+The columns keep 1.0's widths, so the lane column takes the whole loss of width. The range-minimum rows are 84 um tall, and the four leave 25.8 um of the core's height, where 1.0 had four streets of 14.2 um. Heights are from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width
+     - height
+     - holds
+   * - lane column, west
+     - 49.50 um (41.50 in the variant ``channels``); at least 40
+     - 361.8 um
+     - the lane port logic at the pins, lane 0 in the north, and ``lmla_histogram``
+   * - range-minimum column
+     - 90.88 um: four macros of 16.72 um and two channels of 12 um (16 um in ``channels``)
+     - four rows of 84 um and 25.8 um of streets, placed by the variant
+     - the tables, their address drivers and read select in the channels, and the lane street logic (reorder, interval to block, level) in the streets
+   * - bank column, east
+     - 60.66 um: two banks of 20.33 um and the 20 um spine
+     - banks 2 x 166.6 um, centred on mid height
+     - bank output registers in the spine at mid height
+   * - north strip over the banks
+     - 60.66 um
+     - 14.31 um (12.3 um of rows inside the 2 um halo)
+     - AHB slave, bridge and configuration, about 280 um2 of cells with padding, about 40% of its rows
+   * - south strip under the banks
+     - 60.66 um
+     - 14.31 um
+     - spare rows
+
+Variants
+~~~~~~~~
+
+No street of 10 um fits under each macro row at any allowed outline (6.45 um at 1:1.8, under 9 um at 1:1.89), so 1.0's structure is dropped. The trial (runs/t4_compact_trial.rst, ``make compact-trial``) takes each variant through synthesis, floorplan, placement and the placed global route, and chooses from the congestion over the streets, channels, lane column and north strip and from the placed timing at SS:
+
+- ``paired``: rows 0 and 1 face a 12.86 um street and rows 2 and 3 a 12.91 um street; rows 1 and 2 abut at mid height, so the buses at mid height cross 84 um of macros on M6 or detour.
+- ``middle``: rows 0 and 1 abut in the north half and rows 2 and 3 in the south half, and one 25.78 um street at mid height, level with the banks' read-data pins and the spine's output registers, takes the buses and street logic of every lane.
+- ``channels``: one row at the top of each quarter with a 6.45 um street under it that a placement blockage keeps for wires, channels widened to 16 um for the street logic, and a lane column of 41.5 um.
+
+The variant carried on is the one whose placed timing is within about 5% of the period (59 ps) and whose global route has no overflow; ``COMPACT_VARIANT`` in flow/compact/compact.mk names it, and the trial's record gives the reason.
+
+Pins
+~~~~
+
+The west edge holds the 656 lane pins on M4 in 1.0's order at a pitch of 0.528 um (11 M4 tracks, against 12 in 1.0), 346.4 um in all from the top of the core down, so the last pin, ``res3_ready``, sits 31.5 um higher than in 1.0 relative to the lane 0 pins and the compact is not a drop-in for 1.1's pin positions (doc/integration.rst). The north edge keeps 1.0's rule: ``core_clk`` over the middle of the range-minimum column (x 96.012 um), ``core_rst_n`` and ``test_mode`` over the lane column, and the 111 AHB and scan pins from x 143.484 to 196.284 um over the bank column, every tenth M5 track. The hypothesis and result registers stay within about 30 um of their pins.
+
+Power grid
+~~~~~~~~~~
+
+flow/pdn.tcl is used as it is: M1 and M2 rails, M5 straps of 0.12 um at 5.12 um, M8 of 1.6 um at 5.632 um and M9 of 1.6 um at 20 um, with M5 to M8 stacks on the free tracks between reserved ones. The stacks fall with the area (about 85% of 1.0's), so the drop is read at the trial placement by sign-off's early run and again at sign-off; 1.0 read 0.685%, and the estimate for the compact is about 0.8%.
+
+Clock trunk
+~~~~~~~~~~~
+
+flow/cts.tcl is used as it is: a root buffer under the pin, an M7 run to a hub at the centroid of the clock gates, a leaf buffer at each gate and ungated cluster, trunk nets held to M6 and M7, the SRAM clocks hung on the trunk with the fast-corner hold advance, and the groups balanced on the mean register arrival so that the port registers stay within 5% of the period (58.8 ps) of it. The trunk is shorter: the die is 31 um lower and 17 um narrower.
+
+Timing budget
+~~~~~~~~~~~~~
+
+1.0's budget stands: 1,176 ps less 35 ps of uncertainty, 5% derates, 10% on the fakerams. The worst crossing from an upper bank to lane 3 shortens from about 400 um to about 370 um. The lane column and the streets are denser (about 23% of the free area holds cells, against 17% in 1.0, and the street logic has 25.8 um of height where it had 57), so congestion and detours, not the crossing, are the expected limit. Hold is repaired at global route before the one detailed route (flow/route_global.tcl, margin 10 ps); the last misses are repaired on the routed database by flow/eco.tcl, and flow/compact/eco_route.tcl routes only the nets that the repair changed, with every other net kept as wiring, as 1.1's ECO does.

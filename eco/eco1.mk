@@ -42,7 +42,7 @@ ECO1_FLOW := $(ECO1_BUILD)/flow
 ECO1_START := $(BUILD)/flow/final.odb
 ECO1_OPENROAD = ECO1_FLOW=$(ECO1_FLOW) ECO1_START=$(ECO1_START) FLOW_SDC=$(FLOW_SDC) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_PLATFORM) \
-  env time -f "$(1): %e s, peak %M kB" \
+  $(if $(filter eco1_route,$(1)),$(ROUTE_LOCK)) env time -f "$(1): %e s, peak %M kB" \
   openroad -exit -no_init -threads $(FLOW_THREADS) flow/$(1).tcl \
   > $(ECO1_FLOW)/$(1).log 2>&1 || { tail -30 $(ECO1_FLOW)/$(1).log; exit 1; }; \
   tail -1 $(ECO1_FLOW)/$(1).log

@@ -5,6 +5,18 @@ FLOW_RTL ?= rtl/lmla_pkg.sv $(filter-out rtl/lmla_pkg.sv,$(sort $(wildcard rtl/*
 FLOW_THREADS := 8
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
+# A derivative layout (the compact) gives its own folder of stage scripts in
+# FLOW_STAGE_DIR: a stage takes the script from there when one exists, and
+# flow/ otherwise. FLOW_STAMP_EXTRA holds its own settings. Both are empty for
+# lmla, whose stamps are then the same text as before.
+FLOW_STAGE_DIR ?=
+FLOW_STAMP_EXTRA ?=
+stage_script = $(or $(if $(FLOW_STAGE_DIR),$(wildcard $(FLOW_STAGE_DIR)/$(1).tcl)),flow/$(1).tcl)
+
+# Each detailed route peaks at 33 to 35 GB of the machine's 48 GB, so routes
+# of different layouts take turns on one lock file.
+ROUTE_LOCK = flock $(abspath $(BUILD))/route.lock
+
 # The platform overwrites DONT_USE_CELLS, so the whole list is given here.
 # DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -27,7 +39,7 @@ define content_stamp
 $(FLOW_BUILD)/stamps/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
-	@echo "$(FLOW_DONT_USE) $(FLOW_THREADS) $(FLOW_SDC)" | sha256sum >> $$@.new
+	@echo "$(FLOW_DONT_USE) $(FLOW_THREADS) $(FLOW_SDC)$(if $(FLOW_STAMP_EXTRA), $(FLOW_STAMP_EXTRA))" | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -35,17 +47,17 @@ FLOW_COMMON := flow/setup.tcl $(FLOW_SDC)
 FLOW_CORNERS := flow/corners.tcl flow/rule_procs.tcl flow/trunk_procs.tcl $(FLOW_SDC)
 
 $(eval $(call content_stamp,synth,flow/config.mk $(FLOW_RTL) $(FLOW_SDC)))
-$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/results/1_synth.odb flow/floorplan.tcl $(wildcard flow/scan_swap.tcl) $(FLOW_COMMON)))
-$(eval $(call content_stamp,pins,$(FLOW_BUILD)/floorplan.odb flow/pins.tcl))
-$(eval $(call content_stamp,pdn,$(FLOW_BUILD)/pins.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,rules,$(FLOW_BUILD)/pdn.odb flow/rules.tcl flow/rule_procs.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,place_global,$(FLOW_BUILD)/rules.odb flow/place_global.tcl flow/rule_procs.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)))
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/place_global.odb flow/place.tcl flow/rule_procs.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,route_global,$(FLOW_BUILD)/cts.odb flow/route_global.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,route,$(FLOW_BUILD)/route_global.odb flow/route.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,eco_repair,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl $(FLOW_CORNERS)))
-$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/eco_placed.odb flow/eco_route.tcl flow/trunk_procs.tcl flow/eco_timing.tcl $(FLOW_CORNERS)))
+$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/results/1_synth.odb $(call stage_script,floorplan) $(wildcard flow/scan_swap.tcl) $(FLOW_COMMON)))
+$(eval $(call content_stamp,pins,$(FLOW_BUILD)/floorplan.odb $(call stage_script,pins)))
+$(eval $(call content_stamp,pdn,$(FLOW_BUILD)/pins.odb $(call stage_script,pdn) $(FLOW_COMMON)))
+$(eval $(call content_stamp,rules,$(FLOW_BUILD)/pdn.odb $(call stage_script,rules) flow/rule_procs.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,place_global,$(FLOW_BUILD)/rules.odb $(call stage_script,place_global) flow/rule_procs.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/place_global.odb $(call stage_script,place) flow/rule_procs.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb $(call stage_script,cts) $(FLOW_CORNERS)))
+$(eval $(call content_stamp,route_global,$(FLOW_BUILD)/cts.odb $(call stage_script,route_global) $(FLOW_CORNERS)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/route_global.odb $(call stage_script,route) $(FLOW_CORNERS)))
+$(eval $(call content_stamp,eco_repair,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef $(call stage_script,eco) $(FLOW_CORNERS)))
+$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/eco_placed.odb $(call stage_script,eco_route) flow/trunk_procs.tcl flow/eco_timing.tcl $(FLOW_CORNERS)))
 $(eval $(call content_stamp,picture,$(FLOW_BUILD)/place.odb flow/picture.py flow/png_image.py))
 
 # SYNTHESIS
@@ -73,8 +85,8 @@ $(FLOW_BUILD)/results/1_synth.odb: $(FLOW_BUILD)/stamps/synth.sha256
 # Each stage reads the database of the one before and writes its own.
 FLOW_OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
   PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
-  env time -f "$(1): %e s, peak %M kB" \
-  openroad -exit -no_init -threads $(FLOW_THREADS) flow/$(1).tcl \
+  $(if $(filter route eco_route,$(1)),$(ROUTE_LOCK)) env time -f "$(1): %e s, peak %M kB" \
+  openroad -exit -no_init -threads $(FLOW_THREADS) $(call stage_script,$(1)) \
   > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; exit 1; }; \
   tail -1 $(FLOW_BUILD)/$(1).log
 

@@ -40,8 +40,11 @@ report_check slvt-share [expr {$cell_count > 0 && $unknown eq {} && $share <= 35
 
 # UTILIZATION
 # Standard cells, taps and macros over the core, fill and decap aside. The
-# floorplan starts at 52%, and buffering, hold repair and the clock tree add
-# to that, so the final figure is only held to 70%.
+# floorplan starts at 52% (CHECK_UTILIZATION gives a derivative's own start),
+# and buffering, hold repair and the clock tree add to that, so the final
+# figure is only held to 18 points over the start: 70% for lmla.
+set start_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? double($::env(CHECK_UTILIZATION)) : 52.0}]
+set utilization_limit [expr {$start_utilization + 18.0}]
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
@@ -57,9 +60,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-report_check utilization [expr {$utilization <= 70.0}] \
-  [format "%.1f%% of %.0f um2 (cells %.0f um2, taps %.0f um2, macros %.0f um2), 52%% at the floorplan, limit 70%%" \
-    $utilization $core_area $cell_area $tap_area $macro_area]
+report_check utilization [expr {$utilization <= $utilization_limit}] \
+  [format "%.1f%% of %.0f um2 (cells %.0f um2, taps %.0f um2, macros %.0f um2), %g%% at the floorplan, limit %g%%" \
+    $utilization $core_area $cell_area $tap_area $macro_area $start_utilization $utilization_limit]
 
 # OUTLINE
 set floorplan_db [odb::dbDatabase_create]

@@ -34,7 +34,8 @@ if {[file exists flow/config.mk]} {
   close $config
 }
 set layer_ranges {}
-foreach script [glob -nocomplain flow/*.tcl] {
+set stage_dir [expr {[info exists ::env(CHECK_STAGE_DIR)] ? $::env(CHECK_STAGE_DIR) : "flow"}]
+foreach script [lsort -unique [glob -nocomplain flow/*.tcl $stage_dir/*.tcl]] {
   set file [open $script]
   while {[gets $file line] >= 0} {
     if {[string match *set_routing_layers* $line]} {
@@ -49,7 +50,10 @@ foreach script [glob -nocomplain flow/*.tcl] {
 # UTILIZATION
 # Cell and macro area over core area, taps and end caps aside, measured on the
 # floorplan database after the scan swap and before any buffering. The outline
-# is rounded to whole sites and rows, so 52% is held to within 1 point.
+# is rounded to whole sites and rows, so 52% is held to within 1 point. A
+# derivative gives its own figure in CHECK_UTILIZATION (the compact's comes
+# from its synthesis of the 1.1 sources) and its die cap in CHECK_DIE_MAX.
+set target_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? double($::env(CHECK_UTILIZATION)) : 52.0}]
 set fp_block [[$floorplan_db getChip] getBlock]
 set fp_core [$fp_block getCoreArea]
 set used 0.0
@@ -61,8 +65,8 @@ foreach inst [$fp_block getInsts] {
 }
 set core_area [expr {[microns $fp_block [$fp_core dx]] * [microns $fp_block [$fp_core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-report_check utilization [expr {abs($utilization - 52.0) <= 1.0}] \
-  [format "%.2f%% of %.0f um2 at the floorplan (target 52%% within 1 point)" $utilization $core_area]
+report_check utilization [expr {abs($utilization - $target_utilization) <= 1.0}] \
+  [format "%.2f%% of %.0f um2 at the floorplan (target %g%% within 1 point)" $utilization $core_area $target_utilization]
 
 # OUTLINE
 set core_width [microns $block [$core dx]]
@@ -70,6 +74,13 @@ set core_height [microns $block [$core dy]]
 set aspect [expr {$core_height / $core_width}]
 report_check outline [expr {abs($aspect - 1.8) <= 0.09}] \
   [format "core %.2f x %.2f um, west edge %.2f times the north edge (1.8 within 5%%)" $core_width $core_height $aspect]
+if {[info exists ::env(CHECK_DIE_MAX)]} {
+  set die [$block getDieArea]
+  set die_area [expr {[microns $block [$die dx]] * [microns $block [$die dy]]}]
+  report_check die-area [expr {$die_area <= $::env(CHECK_DIE_MAX)}] \
+    [format "die %.3f x %.3f um, %.1f um2 (cap %s um2)" [microns $block [$die dx]] [microns $block [$die dy]] \
+      $die_area $::env(CHECK_DIE_MAX)]
+}
 
 # MACRO KEEP-OUTS
 # Rows are cut around every macro, so no cell can be legalized within 2 um of one.

@@ -5,7 +5,10 @@ FINAL_ODB ?= $(FLOW_BUILD)/final.odb
 FINAL_SPEF ?= $(FLOW_BUILD)/final.spef
 FLOORPLAN_ODB ?= $(FLOW_BUILD)/floorplan.odb
 CHECK_CORNERS := slow typical fast
-CHECK_OPENROAD = FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+# A derivative layout passes its own figures (CHECK_UTILIZATION, CHECK_DIE_MAX,
+# CHECK_STAGE_DIR); lmla leaves them unset and the checks take its own.
+CHECK_VARS = $(foreach name,CHECK_UTILIZATION CHECK_DIE_MAX CHECK_STAGE_DIR,$(if $($(name)),$(name)=$($(name))))
+CHECK_OPENROAD = FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) FLOORPLAN_ODB=$(FLOORPLAN_ODB) $(CHECK_VARS) \
   FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) timeout 1800 openroad -exit -no_init -threads 4
 
 .PHONY: rule-report check-final port-skew

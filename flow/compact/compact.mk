@@ -1,0 +1,116 @@
+# COMPACT DERIVATIVE (release 1.2)
+# lmla_compact is a new implementation of the 1.1 sources (the copy that
+# eco1-src makes) in a die of at most 74,010 um2. It runs the flow stages of
+# flow/ in a build folder of its own, with the stage scripts of flow/compact/
+# where they exist: its own floorplan, and an ECO route that routes only the
+# nets that the repair changed. No input of a 1.0 or 1.1 stage is read from
+# here, so neither layout is built again for it.
+COMPACT_BUILD ?= $(BUILD)/compact
+COMPACT_FLOW := $(COMPACT_BUILD)/flow
+COMPACT_CONFIG := signoff/lmla_compact.toml
+COMPACT_THREADS ?= 8
+
+# The outline comes from the die cap and the ratio of west to north edge,
+# rounded down (flow/compact/floorplan.tcl). The variant is the one chosen at
+# the floorplan trial (runs/t4_compact_trial.rst).
+COMPACT_DIE_CAP ?= 74010
+COMPACT_ASPECT ?= 1.8
+COMPACT_VARIANT ?= middle
+export COMPACT_DIE_CAP COMPACT_ASPECT COMPACT_VARIANT
+
+# Utilization at the floorplan, from the compact's own synthesis of the 1.1
+# sources, which the floorplan check holds within 1 point.
+COMPACT_UTILIZATION := 61.3
+
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_FLOW) FLOW_RTL="$(ECO1_RTL)" \
+  FLOW_STAGE_DIR=flow/compact FLOW_THREADS=$(COMPACT_THREADS) \
+  FLOW_STAMP_EXTRA="compact $(COMPACT_VARIANT) $(COMPACT_DIE_CAP) $(COMPACT_ASPECT)" \
+  COMPACT_VARIANT=$(COMPACT_VARIANT) COMPACT_ASPECT=$(COMPACT_ASPECT) COMPACT_DIE_CAP=$(COMPACT_DIE_CAP)
+COMPACT_CHECK_VARS = CHECK_UTILIZATION=$(COMPACT_UTILIZATION) CHECK_DIE_MAX=$(COMPACT_DIE_CAP) \
+  CHECK_STAGE_DIR=flow/compact
+
+.PHONY: compact compact-synth compact-place-global compact-place compact-route-global compact-views \
+  compact-early compact-check-floorplan compact-signoff-run compact-own-checks compact-picture \
+  compact-trial compact-drc-draws compact-lock
+
+compact-synth: eco1-src
+	$(COMPACT_MAKE) synth
+
+compact-place-global: compact-synth
+	$(COMPACT_MAKE) place-global
+
+compact-place: compact-synth
+	$(COMPACT_MAKE) place
+
+compact-route-global: compact-synth
+	$(COMPACT_MAKE) route-global
+
+# The whole layout: flow, ECO on the routed database, fill, outputs and GDS.
+compact: compact-synth
+	$(COMPACT_MAKE) gds
+
+compact-views: compact
+	$(COMPACT_MAKE) views
+
+compact-picture: compact
+	$(COMPACT_MAKE) final-picture
+
+compact-early: compact-place-global
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --early $(COMPACT_FLOW)/place_global.odb \
+	  --out $(BUILD)/signoff/compact_early
+
+compact-lock: eco1-src
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --only lock --out $(BUILD)/signoff/compact_lock
+
+compact-check-floorplan: compact-place-global
+	$(COMPACT_MAKE) $(COMPACT_CHECK_VARS) check-floorplan
+
+compact-signoff-run: compact
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lmla_compact
+
+# Sign-off's DRC draws on the compact's GDS, with the distinct windows counted.
+compact-drc-draws: compact
+	@status=0; pids=""; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(COMPACT_CONFIG) -j $(DRC_CORES) --only drc --seed $$seed --out $(BUILD)/signoff/compact_drc_seed$$seed \
+	    > $(BUILD)/signoff/compact_drc_seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(DRC_SEEDS); do echo "seed $$seed:"; tail -4 $(BUILD)/signoff/compact_drc_seed$$seed.log; done; \
+	scripts/drc_windows $(BUILD)/signoff/lmla_compact $(addprefix $(BUILD)/signoff/compact_drc_seed,$(DRC_SEEDS)) || status=1; \
+	exit $$status
+
+COMPACT_OWN_CHECKS := rule-report check-final port-skew check-views
+
+compact-own-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory compact-check-floorplan || failed="$$failed check-floorplan"; \
+	for check in $(COMPACT_OWN_CHECKS); do \
+	  $(COMPACT_MAKE) $(COMPACT_CHECK_VARS) $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(COMPACT_FLOW)/final.v RESET_X_WORK=$(COMPACT_BUILD)/reset_x \
+	  || failed="$$failed reset-x"; \
+	FLOW_BUILD=$(COMPACT_FLOW) scripts/scan_flush --odb $(COMPACT_FLOW)/final.odb --out $(COMPACT_BUILD)/scan_flush \
+	  || failed="$$failed scan-flush-final"; \
+	if [ -n "$$failed" ]; then echo "Own checks of the compact failed:$$failed"; exit 1; fi; \
+	echo "Own checks of the compact passed: check-floorplan $(COMPACT_OWN_CHECKS) reset-x scan-flush-final"
+
+# FLOORPLAN TRIAL
+# The three variants of the plan, each through synthesis, floorplan,
+# placement and the placed global route (flow/place.tcl), side by side in
+# folders of their own. The placed timing at SS and the congestion reports
+# decide the variant.
+COMPACT_VARIANTS := paired middle channels
+COMPACT_TRIAL_THREADS ?= 4
+
+compact-trial: eco1-src
+	@status=0; pids=""; \
+	for variant in $(COMPACT_VARIANTS); do \
+	  mkdir -p $(BUILD)/compact_trial/$$variant; \
+	  $(MAKE) --no-print-directory COMPACT_BUILD=$(BUILD)/compact_trial/$$variant COMPACT_VARIANT=$$variant \
+	    COMPACT_THREADS=$(COMPACT_TRIAL_THREADS) compact-place \
+	    > $(BUILD)/compact_trial/$$variant/trial.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(COMPACT_VARIANTS); do echo "$$variant:"; tail -3 $(BUILD)/compact_trial/$$variant/trial.log; done; \
+	exit $$status
