@@ -8,7 +8,7 @@
 COMPACT_BUILD ?= $(BUILD)/compact
 COMPACT_FLOW := $(COMPACT_BUILD)/flow
 COMPACT_CONFIG := signoff/lmla_compact.toml
-COMPACT_THREADS ?= 8
+COMPACT_THREADS ?= 7
 
 # The outline comes from the die cap and the ratio of west to north edge,
 # rounded down (flow/compact/floorplan.tcl). The variant is the one chosen at
@@ -29,12 +29,15 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_FLOW) FLOW_RTL=
 COMPACT_CHECK_VARS = CHECK_UTILIZATION=$(COMPACT_UTILIZATION) CHECK_DIE_MAX=$(COMPACT_DIE_CAP) \
   CHECK_STAGE_DIR=flow/compact
 
-.PHONY: compact compact-synth compact-place-global compact-place compact-route-global compact-views \
+.PHONY: compact compact-synth compact-floorplan compact-place-global compact-place compact-route-global compact-views \
   compact-early compact-check-floorplan compact-signoff-run compact-own-checks compact-picture \
-  compact-trial compact-drc-draws compact-lock
+  compact-trial compact-trial-congestion compact-floorplan-fault compact-drc-draws compact-lock
 
 compact-synth: eco1-src
 	$(COMPACT_MAKE) synth
+
+compact-floorplan: compact-synth
+	$(COMPACT_MAKE) floorplan
 
 compact-place-global: compact-synth
 	$(COMPACT_MAKE) place-global
@@ -113,4 +116,30 @@ compact-trial: eco1-src
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for variant in $(COMPACT_VARIANTS); do echo "$$variant:"; tail -3 $(BUILD)/compact_trial/$$variant/trial.log; done; \
+	[ $$status = 0 ] || exit 1; \
+	$(MAKE) --no-print-directory compact-trial-congestion
+
+# Congestion map of each variant's placement: guide demand over track
+# capacity per gcell, by region, and a picture.
+compact-trial-congestion:
+	@status=0; pids=""; \
+	for variant in $(COMPACT_VARIANTS); do \
+	  openroad -python -exit -threads $(COMPACT_TRIAL_THREADS) flow/compact/trial_congestion.py \
+	    $(BUILD)/compact_trial/$$variant/flow/place.odb $(BUILD)/compact_trial/$$variant/congestion.png \
+	    $(BUILD)/compact_trial/$$variant/congestion.txt > $(BUILD)/compact_trial/$$variant/congestion.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(COMPACT_VARIANTS); do echo "$$variant:"; cat $(BUILD)/compact_trial/$$variant/congestion.txt; done; \
 	exit $$status
+
+# The floorplan check is seen to fail on an outline of the wrong aspect: the
+# compact's floorplan at 1:1.6, read as if placed. The target passes only
+# when the check fails on the outline.
+compact-floorplan-fault: eco1-src
+	$(MAKE) --no-print-directory COMPACT_BUILD=$(BUILD)/compact_fault COMPACT_ASPECT=1.6 COMPACT_THREADS=2 compact-floorplan
+	cp $(BUILD)/compact_fault/flow/rules.odb $(BUILD)/compact_fault/flow/place_global.odb
+	@if FLOW_BUILD=$(BUILD)/compact_fault/flow $(COMPACT_CHECK_VARS) openroad -exit -no_init -threads 2 \
+	    scripts/check_floorplan.tcl > $(BUILD)/compact_fault/check.log 2>&1; then \
+	  cat $(BUILD)/compact_fault/check.log; echo "The floorplan check passed an outline at 1:1.6"; exit 1; fi; \
+	grep -E "^(PASS|FAIL|SKIP)" $(BUILD)/compact_fault/check.log; \
+	grep -q "^FAIL *outline" $(BUILD)/compact_fault/check.log || { echo "The check failed, but not on the outline"; exit 1; }
