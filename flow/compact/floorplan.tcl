@@ -136,7 +136,7 @@ proc on_pitch {y} {
 #   middle:   rows 0 and 1 abut in the north half, rows 2 and 3 in the south
 #             half, and one street at mid height takes every lane's buses;
 #   channels: one row at the top of each quarter as in 1.0, with the street
-#             under it kept for routing by a placement blockage.
+#             under it kept for routing (see the row cut below).
 set rows {}
 switch $variant {
   paired {
@@ -186,25 +186,6 @@ foreach lane [lsort -integer [dict keys $tables]] {
   }
 }
 
-# STREETS FOR ROUTING ONLY
-# In the variant "channels", each street across the range-minimum column gets
-# a placement blockage, so that it carries wires and no cells.
-if {$variant eq "channels"} {
-  for {set lane 0} {$lane < 3} {incr lane} {
-    set low [expr {[lindex $rows $lane+1] + $table_height}]
-    set high [lindex $rows $lane]
-    if {$high > $low} {
-      odb::dbBlockage_create $block [expr {round($table_x * $dbu)}] [expr {round($low * $dbu)}] \
-        [expr {round(($table_x + $table_column) * $dbu)}] [expr {round($high * $dbu)}]
-    }
-  }
-  if {[lindex $rows 3] > $y0 + 1e-6} {
-    odb::dbBlockage_create $block [expr {round($table_x * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round(($table_x + $table_column) * $dbu)}] [expr {round([lindex $rows 3] * $dbu)}]
-  }
-  puts "Placement blockages over the streets: [llength [$block getBlockages]]"
-}
-
 # REACHABILITY BANKS
 # Two columns of two, centred on mid height with the spine between them. Pins
 # face the spine, and the lower banks are flipped in y so that every bank has
@@ -232,14 +213,16 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS AND TAPS
-# Rows are cut 2 um around every macro. The channel rows are 8 um long, and
-# the taps at both ends of every row reach them.
+# Rows are cut 2 um around every macro. In the variant "channels" the rows are
+# cut 3.3 um above and below the macros, which takes every row out of the
+# 6.45 um streets, so that they carry wires and no cells.
 set halo 2.0
+set halo_y [expr {$variant eq "channels" ? 3.3 : $halo}]
 set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance 25 \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo_y
 
 # every row segment, however short, must hold a tap
 set taps {}
