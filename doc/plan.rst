@@ -255,7 +255,7 @@ The rule report reads the routed database and fails unless all three hold.
 Power
 -----
 
-M1 and M2 carry the follow-pin rails. M5 straps of 0.12 um at a 5.12 um pitch cross the macros to reach their M4 supply pins. There are no M6 or M7 straps. M5 joins M8 through single-cut via stacks on the free tracks between reserved ones, about 3,050 per rail, whose M6 and M7 pads are minimum-width runs along the track. M8 straps of 1.6 um at a 5.632 um pitch and M9 straps of 1.6 um at a 20 um pitch form the mesh, and the block's supply pins are on M9. The limit is 3% of the supply, taking 3 mW for each bank and 2 mW for each range-minimum macro at full rate. Because the drop in the chip grid adds to that of the block, the block keeps its share well under the limit.
+M1 and M2 carry the follow-pin rails. M5 straps of 0.12 um at a 5.12 um pitch cross the macros to reach their M4 supply pins. There are no M6 or M7 straps. M5 joins M8 through single-cut via stacks on the free tracks between reserved ones, about 2,919 per rail in the 1.0 build, whose M6 and M7 pads are minimum-width runs along the track. M8 straps of 1.6 um at a 5.632 um pitch and M9 straps of 1.6 um at a 20 um pitch form the mesh, and the block's supply pins are on M9. The limit is 3% of the supply, taking 3 mW for each bank and 2 mW for each range-minimum macro at full rate. Because the drop in the chip grid adds to that of the block, the block keeps its share well under the limit.
 
 Timing budget
 -------------
@@ -297,7 +297,7 @@ flow/compact/floorplan.tcl derives the outline from the cap, not from a utilizat
      - 61.3%: 8,583 um2 of cells (flops as SDFHx1) from the compact's synthesis of the 1.1 sources, and 36,020 um2 of macros
      - 52.0%
 
-The floorplan check holds the compact to 61.3% within 1 point, to 1:1.8 within 5% (1:1.71 to 1:1.89) and to the die cap; the final check allows 18 points of growth over the start, as for 1.0 (79.3% here, 70% there).
+If the table write buses crowd the north strip at the trial (more than 90% of its gcells' tracks used), the banks move south and the strip grows to about 28 um. The floorplan check holds the compact to 61.3% within 1 point, to 1:1.8 within 5% (1:1.71 to 1:1.89) and to the die cap; the final check allows 18 points of growth over the start, as for 1.0 (79.3% here, 70% there).
 
 Regions
 ~~~~~~~
@@ -324,12 +324,12 @@ The columns keep 1.0's widths, so the lane column takes the whole loss of width.
      - banks 2 x 166.6 um, centred on mid height
      - bank output registers in the spine at mid height
    * - north strip over the banks
-     - 60.66 um
-     - 14.31 um (12.3 um of rows inside the 2 um halo)
-     - AHB slave, bridge and configuration, about 280 um2 of cells with padding, about 40% of its rows
+     - rows of 58.66 um, from the halo of lane 0's east macro
+     - 14.31 um, of which 45 whole rows (12.15 um) lie outside the 2 um halo
+     - AHB slave, bridge and configuration, about 280 um2 of cells with padding in 713 um2 of rows (39%)
    * - south strip under the banks
      - 60.66 um
-     - 14.31 um
+     - 14.26 um
      - spare rows
 
 Variants
@@ -339,9 +339,13 @@ No street of 10 um fits under each macro row at any allowed outline (6.45 um at 
 
 - ``paired``: rows 0 and 1 face a 12.86 um street and rows 2 and 3 a 12.91 um street; rows 1 and 2 abut at mid height, so the buses at mid height cross 84 um of macros on M6 or detour.
 - ``middle``: rows 0 and 1 abut in the north half and rows 2 and 3 in the south half, and one 25.78 um street at mid height, level with the banks' read-data pins and the spine's output registers, takes the buses and street logic of every lane.
-- ``channels``: one row at the top of each quarter with a 6.45 um street under it that a placement blockage keeps for wires, channels widened to 16 um for the street logic, and a lane column of 41.5 um.
+- ``channels``: one row at the top of each quarter with a 6.45 um street under it, whose rows are cut 3.3 um above and below the macros so that it carries wires only, channels widened to 16 um for the street logic, and a lane column of 41.5 um.
 
-The variant carried on is the one whose placed timing is within about 5% of the period (59 ps) and whose global route has no overflow; ``COMPACT_VARIANT`` in flow/compact/compact.mk names it, and the trial's record gives the reason.
+The rows left for cells after the halos are about 31,000 um2 in every variant (43,481 um2 in 1.0), so cells fill about 28% of the rows where they filled 20% in 1.0. The street rows are 80 in ``middle`` (21.6 um), 2 x 32 in ``paired`` and none in ``channels``, against 155 in 1.0.
+
+1.0 lost 35 to 50 ps of setup between placement (+58.3 ps) and its routed runs, so a variant is carried on only with a placed worst slack of at least +50 ps at SS and no global-route overflow, and the one with the largest slack wins. With none passing, the banks move south and the trial runs again. ``COMPACT_VARIANT`` in flow/compact/compact.mk names the choice, and runs/t4_compact_trial.rst gives the reason.
+
+The variants differ in the length of the lanes' table reads. In ``middle`` the read address of lane 0 runs from the mid street to the address pins of row 0, about 80 um above that row's lower edge, which is at least 162 um where it is about 78 um in 1.0 and in ``paired``. In exchange the bank read data (cycle 4) reaches lanes 1 and 2 without any vertical run, and lanes 0 and 3 with 84 to 97 um. In ``paired`` the buses at mid height cross 111 um of macros (90.9 um of tables and one bank) on M6, or detour by 84 um. The cycle 5 slack of lanes 0 and 3 is read after the clock tree and after routing.
 
 Pins
 ~~~~
@@ -351,7 +355,7 @@ The west edge holds the 656 lane pins on M4 in 1.0's order at a pitch of 0.528 u
 Power grid
 ~~~~~~~~~~
 
-flow/pdn.tcl is used as it is: M1 and M2 rails, M5 straps of 0.12 um at 5.12 um, M8 of 1.6 um at 5.632 um and M9 of 1.6 um at 20 um, with M5 to M8 stacks on the free tracks between reserved ones. The stacks fall with the area (about 85% of 1.0's), so the drop is read at the trial placement by sign-off's early run and again at sign-off; 1.0 read 0.685%, and the estimate for the compact is about 0.8%.
+flow/pdn.tcl is used as it is: M1 and M2 rails, M5 straps of 0.12 um at 5.12 um, M8 of 1.6 um at 5.632 um and M9 of 1.6 um at 20 um, with M5 to M8 stacks on the free tracks between reserved ones. The stacks fall with the area, to 2,445 per rail against 2,919 in 1.0 (84%), so the drop rises to about 0.82% by scaling 1.0's 0.685%. The block keeps its share under half of the 3% limit, and sign-off's ir check reads it on the final database.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -361,4 +365,4 @@ flow/cts.tcl is used as it is: a root buffer under the pin, an M7 run to a hub a
 Timing budget
 ~~~~~~~~~~~~~
 
-1.0's budget stands: 1,176 ps less 35 ps of uncertainty, 5% derates, 10% on the fakerams. The worst crossing from an upper bank to lane 3 shortens from about 400 um to about 370 um. The lane column and the streets are denser (about 23% of the free area holds cells, against 17% in 1.0, and the street logic has 25.8 um of height where it had 57), so congestion and detours, not the crossing, are the expected limit. Hold is repaired at global route before the one detailed route (flow/route_global.tcl, margin 10 ps); the last misses are repaired on the routed database by flow/eco.tcl, and flow/compact/eco_route.tcl routes only the nets that the repair changed, with every other net kept as wiring, as 1.1's ECO does.
+1.0's budget stands: 1,176 ps less 35 ps of uncertainty, 5% derates, about 18 ps of scan-flop penalty and 10% on the fakerams. The worst crossing from an upper bank to lane 3 shortens from about 400 um to about 370 um. The lane column and the streets are denser (28% of the rows hold cells, against 20% in 1.0, and the street logic has 21.6 um of rows where it had 41.9), so congestion and detours, not the crossing, are the expected limit. Hold is repaired at global route before the one detailed route (flow/route_global.tcl, margin 10 ps); the last misses are repaired on the routed database by flow/eco.tcl, and flow/compact/eco_route.tcl routes only the nets that the repair changed, with every other net kept as wiring, as 1.1's ECO does. 1.0's repair on the routed database added about 250 cells. Each round of that route is one pass of the router over the die (20 to 30 minutes at 35 GB), and the stage stops with an error after a third round that leaves violations of its own, so the six-hour run allows for up to three rounds.
