@@ -237,3 +237,123 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - serious
      - The placement keeps one site of fill on each side of every new cell. A BUFx4 next to the ``addr_q[3]`` flop drives the lock's far inputs, so that QN keeps its local loads only.
      - rule report (padding) in ``make eco1-own-checks``, sign-off electrical of lmla_eco1; both pass on R8's second layout
+
+Compact derivative (release 1.2)
+--------------------------------
+
+``lmla_compact`` is the 1.1 function in a die of at most 74,010 um2 (doc/plan.rst, Compact derivative). Rows C1 to C9 are the cases found in the plan before the work began. Rows K come from a reviewer who had no part in the compact and worked cases through the plan's section and the first trial logs; its floorplan script was already written for the trial when the review took place, and the section was corrected from it before the compact's own build began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - One clean ``make signoff`` of all three layouts takes eight to nine hours, and the detailed routes (33 to 35 GB each) cannot run side by side on 48 GB.
+     - serious
+     - ``make signoff LAYOUTS=...`` builds and signs off the layouts named, and every detailed route takes a lock file, so routes of different layouts queue. A release is one run of ``lmla lmla_eco1`` and one of ``lmla_compact``. The compact repairs hold at global route before its one detailed route, and its ECO routes only the changed nets.
+     - the compact's release run and the 1.0 with 1.1 run, their times and peaks in runs/r10_compact.rst and runs/r9_rebuild.rst
+   * - C2
+     - 1:1.62 to 1:1.98 was allowed, where the floorplan check holds 1:1.8 within 5%.
+     - serious
+     - The outline stays at 1:1.8 within 5%. The floorplan check takes the compact's own utilization (61.3%) and die cap.
+     - ``make compact-check-floorplan`` in CI, and its fault case at 1:1.6 (runs/t4_compact_trial.rst)
+   * - C3
+     - The north strip over centred banks is 14.3 um, not 29 um.
+     - minor
+     - Table corrected. The banks move south if the trial shows the strip crowded.
+     - T4: north strip p95 gcell use 0.23 in ``middle``, banks kept centred
+   * - C4
+     - The compact's synthesis and placement in series with 1.0's put CI near 27 minutes.
+     - minor
+     - The two flows run side by side at four threads each, beside the two benches. The compact needs no bench of its own in CI, because the 1.1 bench runs on the same sources, but its lock check runs.
+     - CI time in runs/README.rst
+   * - C5
+     - Editing 1.0's floorplan script reruns 1.0's stages, and a changed 1.0 database stops 1.1's patch.
+     - minor
+     - The compact's floorplan and ECO route are in flow/compact/, and a stage takes its script from there only when FLOW_STAGE_DIR names it. 1.0's stamp text is unchanged.
+     - runs/r9_rebuild.rst: 1.0 and 1.1 rebuilt with the compact's commits in place
+   * - C6
+     - At 0.528 um the west pins span 346.4 um, so the compact is not a drop-in for 1.1's pin positions.
+     - minor
+     - doc/integration.rst gives the compact's outline and pin positions.
+     - views check and LEF pin order of the compact
+   * - C7
+     - An outline from area and utilization with round() can break the cap.
+     - minor
+     - The outline is derived from the cap and rounded down to the site and row grid (73,957 um2).
+     - sign-off goal ``die_area_um2``, floorplan check ``die-area``
+   * - C8
+     - The locked cell count is 96,000, twice the requirements' estimate of 48,000.
+     - minor
+     - No change. The README says so.
+     - sign-off size
+   * - C9
+     - Pairing the bands removes the mid-height street, which carried 1.0's densest wiring.
+     - minor
+     - A mid-height street is one of the trial's variants, and the choice is made at global route.
+     - T4 congestion maps: ``paired`` has 124 channel gcells over capacity against 9 in ``middle``
+   * - K1
+     - Outline worked from the cap: w = 201.093 um, 201.042 x 361.800 um after rounding, die 73,957 um2, 1:1.7996.
+     - none
+     - none
+     - floorplan check
+   * - K2
+     - The north strip has 45 whole rows (12.15 um) of 58.66 um outside the halo, not 12.3 um of 60.66 um, and the fallback of moving the banks south was missing.
+     - minor
+     - Figures corrected (280 um2 in 713 um2 of rows, 39%). The fallback and its trigger are stated.
+     - T4 north strip figures
+   * - K3
+     - Cell density was quoted against free area, which ignores about 5,360 um2 of halos.
+     - minor
+     - Densities given against placeable rows: about 28% against 20% in 1.0.
+     - plan text
+   * - K4
+     - In ``middle`` lane 0's table read address runs at least 162 um from the mid street to row 0's address pins, against 78 um in 1.0.
+     - minor
+     - The plan gives the read lengths per variant. The cycle 5 slack of lanes 0 and 3 is read after the clock tree and after routing.
+     - runs/r10_compact.rst
+   * - K5
+     - The crossing figures were 1.0's shrunk, ``paired``'s mid-height crossing is 111 um of macros, and the 18 ps scan-flop term was missing from the budget.
+     - minor
+     - Lengths per variant and the 18 ps term restored.
+     - plan text
+   * - K6
+     - A gate of "within 5% of the period" admits a placement at -59 ps, where 1.0 lost 35 to 50 ps from placement to its routed runs.
+     - serious
+     - A variant needs at least +50 ps placed and no overflow, and the largest slack wins. With none passing, the banks move south.
+     - T4: ``middle`` +67.3 ps, ``channels`` +61.2 ps, ``paired`` +27.4 ps
+   * - K7
+     - ``channels`` failed detailed placement with 356 taps in blocked rows (DPL-0033).
+     - minor
+     - Its street rows are cut by a 3.3 um vertical halo instead of blocked.
+     - T4 rerun of ``channels`` at 3df7a9b
+   * - K8
+     - The integration notes had no compact pin positions.
+     - minor
+     - doc/integration.rst, Release 1.2.
+     - views check
+   * - K9
+     - The plan claimed an IR reading at the trial, which the trial target does not make, and gave no block share of the limit.
+     - minor
+     - The estimate (about 0.82%) is scaled from the stack count, the block's share is under half of 3%, and sign-off's ir check reads it.
+     - sign-off ir of lmla_compact
+   * - K10
+     - The root buffer's requested place under ``core_clk`` lies inside lane 0's macros, as in 1.0.
+     - none
+     - none
+     - clock check of sign-off
+   * - K11
+     - The ECO route of the compact is a second 35 GB job of up to three router passes, which the time plan left out.
+     - minor
+     - Up to three rounds of 20 to 30 minutes are allowed in the six-hour run, and the stage stops with an error after the third.
+     - runs/r10_compact.rst
+   * - K12
+     - Usage over the western banks at mid height may be high in ``middle``, where every lane's buses climb to M6 within the 25.8 um street.
+     - minor
+     - Gcell use by region is recorded at the trial, and the routed design is checked for reserved tracks.
+     - T4 (streets p95 0.70 in ``middle``), rule report on the compact

@@ -99,11 +99,14 @@ The project needs the tools installed on the build machine: `signoff` (the sign-
 | `make eco1-bench` | `signoff run signoff/lmla_eco1.toml --only lock,design,bench,mutants,coverage` on the 1.1 sources |
 | `make eco1` | release 1.1 on the 1.0 final database: the patch, its detailed route, fill, outputs, GDS and the slack through the routed nets |
 | `make eco1-views`, `make eco1-own-checks`, `make eco1-picture` | the 1.1 views, the own checks on the 1.1 database, and the picture of the changed area |
-| `make signoff` | both layouts and their views, `signoff run` of `signoff/lmla.toml` and `signoff/lmla_eco1.toml`, every own check on both databases and both manifests; a release is `make signoff SIGNOFF_FLAGS=--record`, the record committed, then `make signoff SIGNOFF_FLAGS=--release` |
+| `make compact-trial` | the compact's three floorplan variants through placement and the placed global route, side by side, with a congestion map of each |
+| `make compact`, `make compact-views`, `make compact-own-checks` | the compact layout (flow from the 1.1 sources, ECO on the routed database, fill, outputs, GDS), its views, and its own checks |
+| `make compact-early`, `make compact-check-floorplan`, `make compact-floorplan-fault` | the compact's early sign-off run and floorplan check, and the check's fault case at 1:1.6 |
+| `make signoff` | the layouts in `LAYOUTS` (default `lmla lmla_eco1 lmla_compact`) and their views, `signoff run` of each, every own check and the manifests; detailed routes take turns on a lock file. A release is `make signoff SIGNOFF_FLAGS=--record`, the record committed, then `make signoff SIGNOFF_FLAGS=--release` |
 | `make drc-draws` | three further sign-off DRC draws (`DRC_SEEDS`, default 1 2 3) on the GDS, and the count of distinct windows judged |
 
 ## Test command
 
     make ci
 
-This runs the model's unit tests, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check. Beside the flow, on four cores each, it runs `signoff run --only lock,design,bench,mutants,coverage` of `signoff/lmla.toml` on the 1.0 sources and of `signoff/lmla_eco1.toml` on the 1.1 copy. `.ci/run` calls it, and installs `patch` when the machine lacks it.
+This runs the model's unit tests, the lock check of `signoff/lmla_compact.toml`, and two flows side by side at four threads each: 1.0's through global placement with `signoff run --early` on the placed database and the project's floorplan check, and the compact's (synthesis of the 1.1 sources, flow through global placement, `signoff run --early` and the floorplan check with the compact's figures). Beside them, on four cores each, it runs `signoff run --only lock,design,bench,mutants,coverage` of `signoff/lmla.toml` on the 1.0 sources and of `signoff/lmla_eco1.toml` on the 1.1 copy, which are also the compact's sources. `.ci/run` calls it, and installs `patch` when the machine lacks it.
