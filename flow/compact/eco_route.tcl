@@ -73,6 +73,22 @@ foreach name [split [string trim [read [open $eco_build/eco_nets.txt]]] \n] {
     lappend released $name
   }
 }
+# The routing stage's last violations are the ECO's to clear too: the nets
+# that they name lose their wires and are routed with the repair's nets.
+set carried 0
+foreach violation [read_violations $reports/route_drc.rpt] {
+  foreach source [lindex $violation 1] {
+    if {[regsub {^net:} $source {} name]} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend released $name
+        incr carried
+      }
+    }
+  }
+}
+puts "Nets released for the routing stage's violations: $carried"
 puts "Nets without wires before routing: [llength [unrouted_nets]]"
 
 # CELLS THAT THE REPAIR PLACED
