@@ -8,7 +8,7 @@
 COMPACT_BUILD ?= $(BUILD)/compact
 COMPACT_FLOW := $(COMPACT_BUILD)/flow
 COMPACT_CONFIG := signoff/lmla_compact.toml
-COMPACT_THREADS ?= 7
+COMPACT_THREADS ?= 8
 
 # The outline comes from the die cap and the ratio of west to north edge,
 # rounded down (flow/compact/floorplan.tcl). The variant is the one chosen at

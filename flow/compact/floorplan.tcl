@@ -137,20 +137,26 @@ proc on_pitch {y} {
 #             half, and one street at mid height takes every lane's buses;
 #   channels: one row at the top of each quarter as in 1.0, with the street
 #             under it kept for routing (see the row cut below).
+#
+# Rows that would abut keep a gap of 20 M4 tracks. The lowest read-data pin
+# of a macro lies 0.048 um above its lower edge, and against the M4
+# obstruction of a macro abutting below it the router leaves a spacing
+# marker at every such pin (8 in the compact's first route).
+set gap [expr {20 * $pin_pitch}]
 set rows {}
 switch $variant {
   paired {
     set row0 [on_pitch [expr {$top - $table_height}]]
-    set row1 [expr {[on_pitch $middle] + $pin_pitch}]
-    set row2 [on_pitch [expr {$row1 - $table_height}]]
+    set row1 [expr {[on_pitch $middle] + $pin_pitch + $gap / 2}]
+    set row2 [on_pitch [expr {$row1 - $table_height - $gap}]]
     set row3 [expr {$pin_pitch * ceil($y0 / $pin_pitch)}]
     set rows [list $row0 $row1 $row2 $row3]
   }
   middle {
     set row0 [on_pitch [expr {$top - $table_height}]]
-    set row1 [on_pitch [expr {$row0 - $table_height}]]
+    set row1 [on_pitch [expr {$row0 - $table_height - $gap}]]
     set row3 [expr {$pin_pitch * ceil($y0 / $pin_pitch)}]
-    set row2 [expr {$pin_pitch * ceil(($row3 + $table_height) / $pin_pitch)}]
+    set row2 [expr {$pin_pitch * ceil(($row3 + $table_height + $gap) / $pin_pitch)}]
     set rows [list $row0 $row1 $row2 $row3]
   }
   channels {
