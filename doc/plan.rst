@@ -337,11 +337,13 @@ Variants
 
 No street of 10 um fits under each macro row at any allowed outline (6.45 um at 1:1.8, under 9 um at 1:1.89), so 1.0's structure is dropped. The trial (runs/t4_compact_trial.rst, ``make compact-trial``) takes each variant through synthesis, floorplan, placement and the placed global route, and chooses from the congestion over the streets, channels, lane column and north strip and from the placed timing at SS:
 
-- ``paired``: rows 0 and 1 face a 12.86 um street and rows 2 and 3 a 12.91 um street; rows 1 and 2 abut at mid height, so the buses at mid height cross 84 um of macros on M6 or detour.
-- ``middle``: rows 0 and 1 abut in the north half and rows 2 and 3 in the south half, and one 25.78 um street at mid height, level with the banks' read-data pins and the spine's output registers, takes the buses and street logic of every lane.
+- ``paired``: rows 0 and 1 face a 12.86 um street and rows 2 and 3 a 12.91 um street; rows 1 and 2 stand together at mid height, so the buses there cross 111 um of macros on M6 or detour.
+- ``middle``: rows 0 and 1 stand together in the north half and rows 2 and 3 in the south half, and one street at mid height, level with the banks' read-data pins and the spine's output registers, takes the buses and street logic of every lane. It is 23.86 um high.
+
+Rows that stand together keep 0.96 um (20 M4 tracks) between them. The lowest read-data pin of a 256x128 macro lies 0.048 um above its lower edge, and over an abutting macro the router cannot keep M4 spacing to it: the first compact route, with the rows abutting, ended with one marker at each of the 8 such pins.
 - ``channels``: one row at the top of each quarter with a 6.45 um street under it, whose rows are cut 3.3 um above and below the macros so that it carries wires only, channels widened to 16 um for the street logic, and a lane column of 41.5 um.
 
-The rows left for cells after the halos are about 31,000 um2 in every variant (43,481 um2 in 1.0), so cells fill about 28% of the rows where they filled 20% in 1.0. The street rows are 80 in ``middle`` (21.6 um), 2 x 32 in ``paired`` and none in ``channels``, against 155 in 1.0.
+The rows left for cells after the halos are about 31,000 um2 in every variant (43,481 um2 in 1.0), so cells fill about 28% of the rows where they filled 20% in 1.0. The street rows are 73 in ``middle`` (19.7 um), 2 x 32 in ``paired`` and none in ``channels``, against 155 in 1.0.
 
 1.0 lost 35 to 50 ps of setup between placement (+58.3 ps) and its routed runs, so a variant is carried on only with a placed worst slack of at least +50 ps at SS and no global-route overflow, and the one with the largest slack wins. With none passing, the banks move south and the trial runs again. ``COMPACT_VARIANT`` in flow/compact/compact.mk names the choice, and runs/t4_compact_trial.rst gives the reason.
 
@@ -365,4 +367,4 @@ flow/cts.tcl is used as it is: a root buffer under the pin, an M7 run to a hub a
 Timing budget
 ~~~~~~~~~~~~~
 
-1.0's budget stands: 1,176 ps less 35 ps of uncertainty, 5% derates, about 18 ps of scan-flop penalty and 10% on the fakerams. The worst crossing from an upper bank to lane 3 shortens from about 400 um to about 370 um. The lane column and the streets are denser (28% of the rows hold cells, against 20% in 1.0, and the street logic has 21.6 um of rows where it had 41.9), so congestion and detours, not the crossing, are the expected limit. Hold is repaired at global route before the one detailed route (flow/route_global.tcl, margin 10 ps); the last misses are repaired on the routed database by flow/eco.tcl, and flow/compact/eco_route.tcl routes only the nets that the repair changed, with every other net kept as wiring, as 1.1's ECO does. 1.0's repair on the routed database added about 250 cells. Each round of that route is one pass of the router over the die (20 to 30 minutes at 35 GB), and the stage stops with an error after a third round that leaves violations of its own, so the six-hour run allows for up to three rounds.
+1.0's budget stands: 1,176 ps less 35 ps of uncertainty, 5% derates, about 18 ps of scan-flop penalty and 10% on the fakerams. The worst crossing from an upper bank to lane 3 shortens from about 400 um to about 370 um. The lane column and the streets are denser (28% of the rows hold cells, against 20% in 1.0, and the street logic has 19.7 um of rows where it had 41.9), so congestion and detours, not the crossing, are the expected limit. Hold is repaired at global route before the one detailed route (flow/route_global.tcl, margin 10 ps); the last misses are repaired on the routed database by flow/eco.tcl, and flow/compact/eco_route.tcl routes only the nets that the repair changed, with every other net kept as wiring, as 1.1's ECO does. 1.0's repair on the routed database added about 250 cells. Each round of that route is one pass of the router over the die (20 to 30 minutes at 35 GB), and the stage stops with an error after a third round that leaves violations of its own, so the six-hour run allows for up to three rounds.

@@ -106,6 +106,41 @@ report_check keep-outs [expr {[llength $macros] == 20 && $intruders eq {}}] \
   [format "%d macros, %d rows within 2 um of one%s" [llength $macros] [llength $intruders] \
     [expr {$intruders eq {} ? "" : ", first [lindex $intruders 0]"}]]
 
+# MACRO PIN CLEARANCE
+# A macro's signal pin needs room to any other macro for M4 spacing and
+# access. With abutting rows the router left a marker at every pin 0.048 um
+# from the shared edge, while the read-data pins of 1.0's stacked banks, one
+# M4 track apart, stand 0.072 um from the other bank and route clean. That
+# clearance is the least allowed.
+set least [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+set crowded {}
+set closest 1e12
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach other $macros {
+      if {$other eq $macro} {
+        continue
+      }
+      set box [$other getBBox]
+      set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+      set distance [expr {max($dx, $dy)}]
+      set closest [expr {min($closest, $distance)}]
+      if {$distance < $least} {
+        lappend crowded "[$macro getName]/[[$iterm getMTerm] getName] near [$other getName]"
+      }
+    }
+  }
+}
+report_check pin-clearance [expr {$crowded eq {}}] \
+  [format "closest macro signal pin %.3f um from another macro (at least %.3f), %d closer%s" \
+    [microns $block $closest] [microns $block $least] [llength $crowded] \
+    [expr {$crowded eq {} ? "" : ", first [lindex $crowded 0]"}]]
+
 # MACRO ORIENTATION
 # The side that a macro's pins face is taken from the placed pin shapes. In
 # each band the two macros of a copy face each other (pins east, then west),
