@@ -357,3 +357,8 @@ Compact derivative (release 1.2)
      - minor
      - Gcell use by region is recorded at the trial, and the routed design is checked for reserved tracks.
      - T4 (streets p95 0.70 in ``middle``), rule report on the compact
+   * - K13
+     - Found at the first compact route, not in review: abutting macro rows put the lowest read-data pin of each upper macro 0.048 um from the M4 obstruction of the one below, and the router left 8 spacing markers that no reroute can clear.
+     - serious
+     - Rows that stand together keep 0.96 um between them. The floorplan check requires every macro signal pin to stand at least 0.072 um from any other macro, the clearance of 1.0's banks, which route clean.
+     - ``pin-clearance`` in the floorplan check: fails on the first compact floorplan at the 8 pins, passes on 1.0 (runs/r10_compact.rst)
