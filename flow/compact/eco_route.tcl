@@ -128,12 +128,13 @@ proc eco_violation {violation} {
 }
 
 # ROUTE AND STOP RULE
-# A round is the router's first pass, which routes the nets without wires and
-# keeps the others where they are clean. Its later passes would repair every
-# marker of the router's view over the whole die, at about 20 minutes a pass
-# (1.1's run R7), so they are not run. After a round with
-# violations of the ECO, the nets named in them lose their wires and the next
-# round routes them. The stage stops after the third round.
+# A round is a detailed route with the router's whole schedule of passes. Its
+# first pass routes the nets without wires and keeps the others where they
+# are clean, and the later passes work only where markers remain. A round
+# that stops at the router's second pass left about 400 markers of 677 new
+# cells, where 1.1's 12 cells left none. After a round with violations of the
+# ECO, the nets named in them lose their wires and the next round routes
+# them. The stage stops after the third round.
 # With nothing released, the routed database is kept as it is.
 set rounds [expr {[llength [unrouted_nets]] > 0 ? 3 : 0}]
 puts "Released nets: [llength $released], rounds allowed: $rounds"
@@ -143,7 +144,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set started [clock seconds]
   # An untouched net next to a new cell can lose its pin access (DRT-1231).
   # That net is released and the round starts again.
-  while {[catch {tee -variable route_log [list detailed_route -output_drc $file -droute_end_iter 1 -verbose 1]} message]} {
+  while {[catch {tee -variable route_log [list detailed_route -output_drc $file -verbose 1]} message]} {
     if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
       error $message
     }
