@@ -350,7 +350,7 @@ Compact derivative (release 1.2)
    * - K11
      - The ECO route of the compact is a second 35 GB job of up to three router passes, which the time plan left out.
      - minor
-     - Up to three rounds of 20 to 30 minutes are allowed in the six-hour run, and the stage stops with an error after the third.
+     - Up to three rounds are allowed, and the stage stops with an error after the third. A round first stopped at the router's second pass, as for 1.1's 12 cells. Around the 677 repair cells of the second compact layout that left about 400 markers, so each round now runs the router's whole schedule.
      - runs/r10_compact.rst
    * - K12
      - Usage over the western banks at mid height may be high in ``middle``, where every lane's buses climb to M6 within the 25.8 um street.

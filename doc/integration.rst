@@ -267,6 +267,41 @@ How the 1.1 views differ from 1.0's, as compared in run R8:
 - lmla.spef differs on the 21 patch nets and on the nets that the router moved beside them, among them wires of the ``ahb_hclk`` tree near the new cells.
 - In the Liberty models, the setup arcs of the AHB address and control inputs grow by up to 35 ps at SS, 18 ps at TT and 10 ps at FF, because the ID read path now passes one more gate before ``hrdata[1:0]``. Every other arc moves by 2.1 ps at most (SS): the AHB hold and clock-to-output arcs by 1.7 to 2.1 ps, those of ``core_rst_n`` by up to 1.7 ps, and the lane ports by under 0.1 ps. The models were compared table by table with a script that is not part of the project.
 
+Release 1.2: lmla_compact
+-------------------------
+
+``lmla_compact`` is a second layout of the 1.1 function, with the same top module ``lmla``, ports, registers, clocks, constraints and rules, in 85% of the 1.0 die. Its views come from the same scripts, written from its own final database into build/compact/flow/views with their own manifest (``make compact-views``, and ``make signoff LAYOUTS=lmla_compact`` as a whole). The chip must treat it as a new macro: the outline and every pin position change, though the edges and the order do not.
+
+.. list-table:: Outline and pins of the compact
+   :header-rows: 1
+
+   * - item
+     - compact
+     - 1.0 and 1.1
+   * - die (LEF ``SIZE``)
+     - 203.202 x 363.960 um (73,957 um2)
+     - 220.428 x 395.010 um (87,071 um2)
+   * - core, inset 1.080 um on every side
+     - 201.042 x 361.800 um
+     - 218.268 x 392.850 um
+   * - west lane pins, M4
+     - pitch 0.528 um, from y 362.604 um (``hyp0_data[0]``) down to y 16.764 um (``res3_ready``), 346.4 um in all
+     - pitch 0.576 um, from y 393.612 um down to y 16.332 um, 377.9 um in all
+   * - first pin of each lane (``hypL_data[0]``)
+     - y 362.604, 276.012, 189.420 and 102.828 um
+     - y 393.612, 299.148, 204.684 and 110.220 um
+   * - ``core_rst_n``, ``test_mode``, M5
+     - x 1.116 and 1.596 um
+     - the same
+   * - ``core_clk``, M5
+     - x 96.012 um
+     - x 113.244 um
+   * - 111 AHB and scan pins, M5, pitch 0.48 um
+     - x 143.484 um (``ahb_haddr[0]``) to 196.284 um (``scan_out[7]``)
+     - x 160.716 to 213.516 um
+
+The search core's 656 lane wires therefore end on a 0.528 um pitch. The south end of the lane column hardly moves (``res3_ready`` is 0.432 um higher), while lane 0's first pin is 31.0 um lower. The reserved M6 and M7 tracks, the supply pins on M9 and the power rules are those of 1.0, counted on the smaller die.
+
 What the views leave out
 ------------------------
 

@@ -367,4 +367,4 @@ flow/cts.tcl is used as it is: a root buffer under the pin, an M7 run to a hub a
 Timing budget
 ~~~~~~~~~~~~~
 
-1.0's budget stands: 1,176 ps less 35 ps of uncertainty, 5% derates, about 18 ps of scan-flop penalty and 10% on the fakerams. The worst crossing from an upper bank to lane 3 shortens from about 400 um to about 370 um. The lane column and the streets are denser (28% of the rows hold cells, against 20% in 1.0, and the street logic has 19.7 um of rows where it had 41.9), so congestion and detours, not the crossing, are the expected limit. Hold is repaired at global route before the one detailed route (flow/route_global.tcl, margin 10 ps); the last misses are repaired on the routed database by flow/eco.tcl, and flow/compact/eco_route.tcl routes only the nets that the repair changed, with every other net kept as wiring, as 1.1's ECO does. 1.0's repair on the routed database added about 250 cells. Each round of that route is one pass of the router over the die (20 to 30 minutes at 35 GB), and the stage stops with an error after a third round that leaves violations of its own, so the six-hour run allows for up to three rounds.
+1.0's budget stands: 1,176 ps less 35 ps of uncertainty, 5% derates, about 18 ps of scan-flop penalty and 10% on the fakerams. The worst crossing from an upper bank to lane 3 shortens from about 400 um to about 370 um. The lane column and the streets are denser (28% of the rows hold cells, against 20% in 1.0, and the street logic has 19.7 um of rows where it had 41.9), so congestion and detours, not the crossing, are the expected limit. Hold is repaired at global route before the one detailed route (flow/route_global.tcl, margin 10 ps); the last misses are repaired on the routed database by flow/eco.tcl, and flow/compact/eco_route.tcl routes only the nets that the repair changed, with every other net kept as wiring, as 1.1's ECO does. 1.0's repair on the routed database added about 250 cells. Each round of that route runs the router's whole schedule of passes, the first over the whole die (about 12 minutes at 30 GB) and the later ones where markers remain, and the stage stops with an error after a third round that leaves violations of its own.

@@ -134,10 +134,47 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 73,397 placed + 12 (1.1)
      - 85,747
 
+   * - R9
+     - 90d2f74, stamps unchanged at 666780f
+     - 1.0 rebuilt to the ECO repair beside the compact; ECO route, views and 1.1 not reached
+     - +6.9 (routed, flow)
+     - 0
+     - -11.9 SS, -5.0 FF (routed, before the ECO)
+     - 0
+     - 0 router violations
+     - as R6
+     - 85,747
+   * - R10
+     - 3df7a9b (first layout), d35b6c0 and 50b2c32 (second)
+     - compact: first layout routed with 8 markers at abutting macros and stopped; second routed clean, ECO route running at the end of the session
+     - first -15.5, second +11.3 (routed, flow)
+     - 0
+     - second: -20.6 SS, -9.5 FF before the ECO
+     - 0
+     - first 8 M4 spacing markers, second 0
+     - 677 cells added by the ECO repair
+     - 72,737
+
+   * - T4
+     - a3f5568 (``paired``, ``middle``), 3df7a9b (``channels``)
+     - compact floorplan trial: placement and placed global route of three variants
+     - +27.4 ``paired``, +67.3 ``middle``, +61.2 ``channels`` (placed, ideal clocks)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 45,024 to 45,220 um2 of design area
+     - 72,737
+
 runs/signoff.csv holds the main figures of the last record run of each configuration. ``signoff run signoff/lmla.toml --record`` writes the lmla rows (R6's record run; R8's record run wrote the same figures), ``signoff run signoff/lmla_eco1.toml --record`` the lmla_eco1 rows (R8). The check ``record`` compares them in later runs and in the release runs.
+
+CI: ``.ci/run`` on a clean clone of commit 032e480, with ../shared beside it and an empty HOME, passed in 991 s. It ran on the build machine beside the compact's detailed route (7 threads), so an idle machine takes less.
 
 Records:
 
+- r10_compact.rst: the compact's layouts: the abutting-row markers of the first, and the second's route and ECO
+- r9_rebuild.rst: 1.0 rebuilt beside the compact, with its stamps unchanged by the compact's commits
+- t4_compact_trial.rst: the compact's three floorplan variants at placement and global route, the congestion maps and the choice of ``middle``; the floorplan check's fault case
 - r8_eco1_route.rst: the routed 1.1 database: placement of the new cells away from kept wiring, the first layout's slew and padding misses, and the second layout's sign-off
 - r7_eco1.rst: release 1.1 as an ECO on the 1.0 layout, the patch and the two route attempts
 - b3_eco1_bench.rst: the 1.1 testbench, its runs, mutants and coverage

@@ -37,4 +37,42 @@ Fixes, commits d35b6c0 and 666780f:
 Second layout: rows 0.96 um apart (commit d35b6c0)
 --------------------------------------------------
 
-Started from an empty build/compact at 17:32.
+Started from an empty build/compact at 17:32, at 8 threads (4 for fill and views). The floorplan check passes on its placed database, with the closest macro pin 0.072 um from another macro.
+
+.. code-block:: text
+
+   synth: 76.47 s          place_global: 604.55 s    route_global: 712.95 s
+   floorplan: 12.48 s      place: 68.31 s            route: 3341.67 s, peak 31527628 kB
+   pdn: 99.58 s            cts: 488.35 s             eco: 156.38 s
+   rules: 16.27 s
+
+.. list-table:: Flow figures at SS (hold also at FF), ps
+   :header-rows: 1
+
+   * - point
+     - first layout (abutting rows)
+     - second layout (0.96 um gap)
+   * - placed, ideal clocks
+     - +67.3
+     - +50.7 (``u_core_reset.sync_q`` to ``res3_valid``)
+   * - after the clock tree and its hold repair
+     - -6.1, hold -2.8 / -3.7; 10,544 buffers
+     - +4.4, hold -1.9 / -6.6; 9,959 buffers
+   * - global route, after repair
+     - -3.3, hold +3.1 / -1.3
+     - +1.3, hold +5.6 / +0.8; 1,225 buffers
+   * - detailed route, extracted
+     - -15.5, hold -9.2 / -6.3; 8 markers
+     - +11.3, hold -20.6 / -9.5; 0 markers
+
+The second route fell from 12,786 violations after the first pass to 0 after the seventh (``12786 2260 1685 60 1 1 0``), in 56 minutes at 31.5 GB. Its worst setup path runs from ``u_config.rmin_copy[2]`` to the bridge's read data. Hold lost 26 ps at SS from global route to extraction, more than 1.0's 25 (+13.5 to -11.9), on paths that the ECO repairs.
+
+The ECO stage (flow/eco.tcl on the extracted routed database) found 586 hold endpoints under its 12 ps margin and added 667 hold buffers and 9 repair buffers, 677 cells in all, whose 1,322 nets lost their wires. flow/compact/eco_route.tcl then routes those nets with every other net kept.
+
+The first version of that route ran each round to the router's second pass only, as 1.1's ECO does for its 12 cells. Around 677 new cells its first pass left 1,239 markers and its second about 400 at 90% (log kept as c2_eco_route_round1.log in the logs folder), so three such rounds would not have cleared them. The run was stopped there, each round now runs the router's whole schedule (commit 50b2c32), and ``make signoff LAYOUTS=lmla_compact SIGNOFF_FLAGS=--record`` was started again at 19:32. Content stamps kept every stage up to the ECO repair, and only the ECO route ran again. This layout is therefore not one clean run: it ran from an empty folder at d35b6c0 up to the ECO repair, and from 50b2c32 on.
+
+State at the end of the session
+-------------------------------
+
+The ECO route of the second layout was running. Its fill, outputs, GDS, views, the sign-off runs of ``lmla_compact`` and its own checks have not run, so release 1.2 has no sign-off verdict and no views. The next session continues from build/compact with the same command, or rebuilds from an empty folder.
+
