@@ -71,6 +71,11 @@ The ECO stage (flow/eco.tcl on the extracted routed database) found 586 hold end
 
 The first version of that route ran each round to the router's second pass only, as 1.1's ECO does for its 12 cells. Around 677 new cells its first pass left 1,239 markers and its second about 400 at 90% (log kept as c2_eco_route_round1.log in the logs folder), so three such rounds would not have cleared them. The run was stopped there, each round now runs the router's whole schedule (commit 50b2c32), and ``make signoff LAYOUTS=lmla_compact SIGNOFF_FLAGS=--record`` was started again at 19:32. Content stamps kept every stage up to the ECO repair, and only the ECO route ran again. This layout is therefore not one clean run: it ran from an empty folder at d35b6c0 up to the ECO repair, and from 50b2c32 on.
 
+Function checks of the compact's configuration
+-----------------------------------------------
+
+``signoff run signoff/lmla_compact.toml -j 6 --only lock,design,bench,mutants,coverage`` ran on the 1.1 sources at commit 1e0575c and passed all five checks (SIGNOFF PARTIAL, as for any ``--only`` run): the twelve bench runs with a sustained rate of 2.854 to 2.882, peak 4.000 and latency 10, 99.4% of lines and 98.6% of branches, and 96.7% of the sampled mutants and 85.0% of the control mutants caught. The sampled survivor is mutant 24 (the crossbar's priority compare), which the prover decides within its CPU limit in some runs and not in others (README, open points), and the control survivors are 96, 106 and 107 of runs/b2_mutants.rst.
+
 State at the end of the session
 -------------------------------
 

@@ -61,7 +61,7 @@ Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERRO
 | scan | 8 chains within 10% | 8 chains of 1,327 to 1,328 flops | floorplan check, R10, d35b6c0 |
 | placed timing at SS (ideal clocks) | +50 ps to carry a floorplan on | +50.7 ps | flow, R10, d35b6c0 |
 | global-route overflow | none | 0; +1.3 ps setup at SS, +0.8 ps hold at FF after repair | flow, R10, d35b6c0 |
-| function on the 1.1 sources | bench, coverage, mutants | the 1.1 bench, mutants and coverage pass in CI on the same sources | CI, 032e480 |
+| function on the 1.1 sources | bench, coverage, mutants | `signoff run signoff/lmla_compact.toml --only lock,design,bench,mutants,coverage`: all five pass (sustained 2.882, peak 4.000, latency 10; 99.4% of lines, 98.6% of branches; 96.7% and 85.0% of mutants caught) | R10, 1e0575c |
 | detailed route | no violation | 0 router violations after 7 iterations (56 min, 31.5 GB); +11.3 ps setup at SS, hold -20.6 ps at SS and -9.5 ps at FF before the ECO | flow, R10, d35b6c0 |
 | ECO on the routed database | last misses only, no whole-block reroute | 677 cells (667 hold buffers) and their 1,322 nets; route of those nets running at the end of the session | flow, R10, 50b2c32 |
 | sign-off | SIGNOFF PASS | not run | |
