@@ -79,5 +79,5 @@ Function checks of the compact's configuration
 State at the end of the session
 -------------------------------
 
-The ECO route's first round ended clean: 1,239 markers after the router's first pass, 67 after the second, 60 after the third, and none after the ninth, in 1,742 s at 8 threads with a peak of 32.0 GB (``Round 1: 0 violations, 0 of them the ECO's``). The extraction and timing after the ECO were running when the session ended. The fill, outputs, GDS, views, the sign-off runs of ``lmla_compact`` and its own checks have not run, so release 1.2 has no sign-off verdict and no views. The next session continues from build/compact with the same command, or rebuilds from an empty folder.
+The ECO route's first round ended clean: 1,239 markers after the router's first pass, 67 after the second, 60 after the third, 1 after the fourth and none after the fifth, in 1,742 s at 8 threads with a peak of 32.0 GB (``Round 1: 0 violations, 0 of them the ECO's``). After extraction the flow read +17.1 ps of setup at SS and +12.2 and +10.2 ps of hold at SS and FF (``After the ECO, extracted``). The fill, outputs, GDS, views, the sign-off runs of ``lmla_compact`` and its own checks have not run, so release 1.2 has no sign-off verdict and no views. The next session continues from build/compact with the same command, or rebuilds from an empty folder.
 

@@ -10,11 +10,11 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off (below). Release 1.2, the compact derivative `lmla_compact`, is not signed off: its second layout was routed clean, and the ECO route of its 677 repair cells ended clean, but its extraction, fill, GDS and views had not run when the session ended, and no sign-off run of it exists yet (runs/r10_compact.rst).
+Release 1.0 and release 1.1 are signed off (below). Release 1.2, the compact derivative `lmla_compact`, is not signed off: its second layout was routed clean, and the ECO route of its 677 repair cells ended clean, and the flow read +17.1 ps of setup and +10.2 ps of hold at FF after it, but its fill, GDS and views had not run when the session ended, and no sign-off run of it exists yet (runs/r10_compact.rst).
 
 Open and weak points:
 
-- Release 1.2 is not signed off. Its first layout stacked macro rows with no gap and ended its route with 8 M4 spacing markers that no reroute can clear. The second layout, with 0.96 um between those rows, routed with no marker (+11.3 ps of setup and -20.6 ps of hold at SS before the ECO). Its ECO route was first cut at the router's second pass and left about 400 markers, so it was started again with the router's whole schedule, and the layout is therefore not one clean run. The restarted ECO route ended clean in one round. The timing after the ECO, fill, GDS, views, the sign-off runs and the own checks of the compact have not run.
+- Release 1.2 is not signed off. Its first layout stacked macro rows with no gap and ended its route with 8 M4 spacing markers that no reroute can clear. The second layout, with 0.96 um between those rows, routed with no marker (+11.3 ps of setup and -20.6 ps of hold at SS before the ECO). Its ECO route was first cut at the router's second pass and left about 400 markers, so it was started again with the router's whole schedule, and the layout is therefore not one clean run. The restarted ECO route ended clean in one round. Fill, GDS, views, the sign-off runs and the own checks of the compact have not run.
 - 1.0 and 1.1 were not shown unchanged by a complete clean run after the compact's commits. The 1.0 rebuild of this session (runs/r9_rebuild.rst) reached the routed database with R5's figures, and every 1.0 stamp is unchanged by those commits, but its ECO route, views and 1.1 layout wait for the route lock. R8's manifests were not committed, so no SHA-256 comparison with them is possible.
 - Release 1.1's patch script names its edit points from this build of the 1.0 database and checks each against its cell, so a 1.0 database built differently stops it.
 - The 1.0 ECO stage routes every net again from the kept guides (about 48 minutes). The compact's ECO routes only the nets it changes.
@@ -63,7 +63,7 @@ Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERRO
 | global-route overflow | none | 0; +1.3 ps setup at SS, +0.8 ps hold at FF after repair | flow, R10, d35b6c0 |
 | function on the 1.1 sources | bench, coverage, mutants | `signoff run signoff/lmla_compact.toml --only lock,design,bench,mutants,coverage`: all five pass (sustained 2.882, peak 4.000, latency 10; 99.4% of lines, 98.6% of branches; 96.7% and 85.0% of mutants caught) | R10, 1e0575c |
 | detailed route | no violation | 0 router violations after 7 iterations (56 min, 31.5 GB); +11.3 ps setup at SS, hold -20.6 ps at SS and -9.5 ps at FF before the ECO | flow, R10, d35b6c0 |
-| ECO on the routed database | last misses only, no whole-block reroute | 677 cells (667 hold buffers) and their 1,322 nets; their route ended clean in one round (29 min, 32.0 GB); timing after it not read | flow, R10, 50b2c32 |
+| ECO on the routed database | last misses only, no whole-block reroute | 677 cells (667 hold buffers) and their 1,322 nets; their route ended clean in one round (29 min, 32.0 GB); flow timing after it +17.1 ps setup at SS, hold +12.2 ps at SS and +10.2 ps at FF | flow, R10, 50b2c32 |
 | sign-off | SIGNOFF PASS | not run | |
 
 ## RTL freeze
