@@ -157,5 +157,23 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $flow_build/final.v
 
 # EXTRACTION
+# The technology LEF gives the cut layers no resistance, so the via values
+# come from the platform's setRC.tcl (kilohms there, ohms in the database),
+# as in set_via_resistance of flow/corners.tcl, which this stage does not
+# load. They are set after the database is written, so final.odb, the start
+# of the 1.1 patch, stays as it was, and only the SPEF takes them.
+set vias_set 0
+set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+while {[gets $rc line] >= 0} {
+  if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    incr vias_set
+  }
+}
+close $rc
+if {$vias_set == 0} {
+  error "No via resistance read from $::env(PLATFORM_DIR)/setRC.tcl"
+}
+puts "Via resistances set for extraction: $vias_set cut layers"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $flow_build/final.spef
