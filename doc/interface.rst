@@ -20,7 +20,7 @@ Clocks and resets
      - core reset, active low, asserted and released asynchronously
    * - ``ahb_hclk``
      - in
-     - fabric clock, 400 MHz (2.5 ns), asynchronous to ``core_clk``. All AHB ports are synchronous to its rising edge
+     - fabric clock, 125 to 400 MHz, asynchronous to ``core_clk``. All AHB ports are synchronous to its rising edge
    * - ``ahb_hresetn``
      - in
      - fabric reset, active low, asserted asynchronously and released synchronously to ``ahb_hclk`` as AHB-Lite requires
@@ -30,6 +30,8 @@ Clocks and resets
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan chains. ``scan_out`` is driven low until the chains are stitched in the layout
+
+The wait-state counts given below are those at 400 MHz, and there are fewer at a slower ``ahb_hclk``. ``ahb_hclk`` may stop between AHB transfers while neither reset is low, because the lanes do not use it.
 
 Lane ports
 ----------
@@ -61,7 +63,7 @@ Lane L (0 to 3) has a hypothesis link and a result link. A word is transferred a
      - in
      - the search core takes the result at the next edge if valid is high
 
-While a lane holds no word, ``resL_data`` keeps its last value. Only a core reset or an access to the range-minimum table window, which reaches all lanes, can change it then.
+While ``resL_valid`` is low, ``resL_data`` carries no result and can change.
 
 .. list-table:: Hypothesis word
    :header-rows: 1
@@ -133,7 +135,7 @@ A frame ends on a lane with that lane's eof word. After taking an eof word the l
 
 Each lane counts the words that it returns, frame markers aside, in ``BINS`` bins (32 in this design). The bin of a word is ``min(bound >> bin_shift, BINS - 1)``, so the last bin has no upper edge. Counters are 16 bits wide and saturate. When all four eof words have been counted, the four counts of each bin are added, and the lowest bin b at which the running total over bins 0 to b reaches ``max_active`` is found. The next frame's beam is then ``min(((b + 1) << bin_shift) - 1, beam_max)`` if b is below ``BINS - 1``, and ``beam_max`` if b is the last bin or the total stays below ``max_active``. The counters are cleared, the frame count goes up by one, and the lanes take words again.
 
-The beam of the first frame after run is set is ``beam_init``. While run is clear the beam register follows ``beam_init``, so words still in flight when run is cleared get a prune flag from either beam. Clearing run also ends all eof holds and abandons a frame that was being closed, and words that drain while run is clear are not counted. ``hypL_ready`` falls within 4 core cycles after the write that clears run, and a word can still be taken in those cycles. ``MAX_ACTIVE``, ``BEAM_MAX`` and ``BIN_SHIFT`` are read while a frame is closed, and ``BIN_SHIFT`` also sets the bin of every counted word. The block therefore takes writes to these three registers only while run is clear (Registers).
+The beam of the first frame after run is set is ``beam_init``. While run is clear the beam register follows ``beam_init``, so words still in flight when run is cleared get a prune flag from either beam. Clearing run also ends all eof holds and abandons a frame that was being closed. It also clears the bin counters and the record of eof words, so the next run starts a new frame. Words that drain while run is clear are not counted. ``hypL_ready`` falls within 4 core cycles after the core domain carries out the write that clears run, which is before its OKAY answer ends, and a word can still be taken in those cycles. ``MAX_ACTIVE``, ``BEAM_MAX`` and ``BIN_SHIFT`` are read while a frame is closed, and ``BIN_SHIFT`` also sets the bin of every counted word. The block therefore takes writes to these three registers only while run is clear (Registers).
 
 Latency and throughput
 ----------------------
@@ -172,7 +174,7 @@ AHB-Lite slave
      - the previous transfer on the bus has ended
    * - ``ahb_hrdata[31:0]``
      - out
-     - read data, 0 for writes and errors
+     - read data in the cycle that ends a read, and 0 in every other cycle
    * - ``ahb_hreadyout``
      - out
      - the slave ends the data phase
@@ -182,7 +184,7 @@ AHB-Lite slave
 
 A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at an edge. IDLE and BUSY get a zero-wait OKAY. An access with ``ahb_hsize`` other than 2, an address that is not word aligned or that lies in no register or window, or a write to a read-only register, gets ERROR and has no effect. ERROR is the usual two-cycle response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come straight from registers.
 
-Fabric registers and staging writes are answered without wait states. All other accesses are carried out in the core domain, and the slave inserts wait states while the request crosses to ``core_clk`` and the answer comes back. A register access takes 4 to 6 wait states and a table access up to 10. The core domain decides OKAY or ERROR when it carries out the access, so a read after a write returns the written value and an ERROR always means that nothing changed.
+Fabric registers and staging writes are answered without wait states. All other accesses are carried out in the core domain, and the slave inserts wait states while the request crosses to ``core_clk`` and the answer comes back. A register access takes 4 to 6 wait states and a table access up to 10. The core domain decides OKAY or ERROR when it carries out the access, so a read after a write returns the written value, and an ERROR means that nothing changed, unless a core reset crossed the access (Where requests meet).
 
 Registers
 ~~~~~~~~~
@@ -242,7 +244,7 @@ Registers
      - ``RMIN_COPY``
      - core
      - RW
-     - 2:0: copy read through the range-minimum window (lane in 2:1, interval end in 0)
+     - 2:0: copy read through the range-minimum window (lane in 2:1, interval end in 0, 0 for the low end and 1 for the high end)
      - 0
    * - 0x00020
      - ``ID``
@@ -272,7 +274,7 @@ Table windows
    * - 0x20000 + 16b, b from 0 to 511
      - range-minimum word of block b, with field j (0 to 8) in bits 14j+13 to 14j of the 126-bit word, which is split over words +0 (31:0), +4 (63:32), +8 (95:64) and +12 (125:96 in 29:0)
 
-Writes to the lower words of an entry go to fabric staging registers, one set for each window, and are answered OKAY at once. A write to the top word (+4 or +12) sends the whole entry (staged words and the written word) to the core domain. A range-minimum write goes to all eight copies. A read of any word of an entry reads the whole entry in the core domain and returns the addressed word. Range-minimum reads come from the copy that ``RMIN_COPY`` selects.
+Writes to the lower words of an entry go to fabric staging registers, one set for each window, and are answered OKAY at once. A write to the top word (+4 or +12) sends the whole entry (staged words and the written word) to the core domain. A range-minimum write goes to all eight copies. The staging registers keep their words after an entry is sent, until they are written again or ``ahb_hresetn`` clears them. A read of any word of an entry reads the whole entry in the core domain and returns the addressed word. Range-minimum reads come from the copy that ``RMIN_COPY`` selects.
 
 A table access is carried out only while run is clear and ``STATUS.idle`` is 1. Otherwise it is answered ERROR and the tables are unchanged. Software clears run, polls ``STATUS`` until idle reads 1, and then loads the tables. Table contents are kept through both resets.
 
@@ -315,9 +317,9 @@ Where requests meet
    * - AHB access in the first cycles after ``core_rst_n`` rises
      - a core-domain access is answered ERROR (no effect) until the fabric side sees the core domain out of reset, and is carried out after that. Either answer may come for an access that starts within 6 fabric cycles of the release
    * - ``core_rst_n`` asserted while a core-domain access crosses
-     - the access is dropped and answered ERROR. If the reset came while the core domain was answering, the answer can be OKAY, and a write may or may not have been carried out
+     - the access is dropped and answered ERROR. If the reset came while the core domain was answering, the core domain's own answer can be given instead: an OKAY read then returns the data read, and an OKAY write may or may not have been carried out. A table write may have been carried out with either answer
    * - ``core_rst_n`` asserted while a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` crosses with run set
-     - ERROR, or OKAY if the reset came while the core domain was answering, because the reset clears the bridge's answer register before the fabric side takes it. The write is never carried out, although the reset clears run, and the registers read their reset values afterwards
+     - ERROR. The write is never carried out, although the reset clears run, and the registers read their reset values afterwards
    * - ``ahb_hresetn`` asserted while a core-domain access crosses
      - the access is dropped and no answer is given, because the master is reset too. A write that had reached the core domain may or may not have been carried out
    * - ``ahb_hresetn`` asserted while a write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` crosses with run set
@@ -334,4 +336,4 @@ Resets
 
 Either reset also resets both sides of the clock-domain bridge, so a request that was crossing is dropped.
 
-Each reset must stay low for at least 20 ns, which is 8 cycles of ``ahb_hclk`` and 17 of ``core_clk``. This covers the reset synchronizer of each domain and the synchronizer through which the other domain sees the reset. Both clocks must run during a reset.
+Each reset must stay low for at least 20 ns, which is 8 cycles of ``ahb_hclk`` at 400 MHz and 17 of ``core_clk``. This covers the reset synchronizer of each domain and the synchronizer through which the other domain sees the reset. Both clocks must run during a reset.

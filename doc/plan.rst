@@ -171,7 +171,7 @@ Resets
 
 Each domain has a reset synchronizer, and the other domain sees its reset through a second one. The synchronizer asserts at once and releases after two edges of its clock. Two plain register stages follow it, and all synchronous resets come from the second, so that an assertion between clock edges never reaches the D input of a control register. Port handshakes (``hypL_ready``, ``resL_valid``) are gated by the synchronizer output itself and drop without waiting for an edge. ``test_mode`` holds all reset synchronizers inactive during scan.
 
-The minimum reset length comes from the bridge. A synchronous reset takes effect at most 3 edges after the reset is asserted, and a side leaves reset no earlier than 3 edges after the release and samples the other side at the fourth. The fabric toggle must be cleared before the core side samples it, which needs a reset longer than 3 x 2.5 - 4 x 1.176 = 2.8 ns. The AHB slave's raw-reset registers also need one ``ahb_hclk`` edge. The specification asks for 20 ns (8 fabric and 17 core cycles), which covers both with a wide margin and leaves room for a slower fabric clock. A trial with a 2.5 ns reset replayed a stale request, and 3.0 ns did not.
+The minimum reset length comes from the bridge. A synchronous reset takes effect at most 3 edges after the reset is asserted, and a side leaves reset no earlier than 3 edges after the release and samples the other side at the fourth. The fabric toggle must be cleared before the core side samples it, which needs a reset longer than 3 x 2.5 - 4 x 1.176 = 2.8 ns. The AHB slave's raw-reset registers also need one ``ahb_hclk`` edge. The specification asks for 20 ns (8 fabric and 17 core cycles), which covers both with a wide margin. It covers the bridge for a fabric period below (20 + 4 x 1.176) / 3 = 8.2 ns, so the slowest fabric clock that the specification allows (125 MHz, 8 ns) is covered. A trial with a 2.5 ns reset replayed a stale request, and 3.0 ns did not.
 
 Both sides of the bridge are reset whenever either reset is asserted. The slave answers core-domain accesses ERROR until both sides report that they are out of reset. The AHB slave's address-phase registers and its ``ahb_hreadyout`` and ``ahb_hresp`` registers are reset from ``ahb_hresetn`` directly, which AHB releases synchronously to ``ahb_hclk``. An access in the first cycle after reset is therefore captured and held in wait states until the reset of the slave has ended.
 

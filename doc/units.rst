@@ -199,3 +199,5 @@ The bridge carries one request at a time from ``lmla_ahb_slave`` on ``ahb_hclk``
    * - ``rsp_valid``, ``rsp_error``, ``rsp_rdata[31:0]``
      - core
      - the answer, valid for one cycle
+
+The toggle registers are clocked through ``u_bridge_gate``, which opens for ``rsp_valid`` and during the link reset. The answer registers (``fabric_error``, ``fabric_rdata``) are clocked through ``u_answer_gate``, which opens only for ``rsp_valid`` with the link reset high, at the same edge at which the answer toggle flips. They are sampled on ``ahb_hclk`` without a synchronizer, so they must hold through either reset until the fabric side has taken them.

@@ -105,4 +105,4 @@ reason = "request payload, held in the slave's registers from the request toggle
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.fabric_error", "u_bridge.fabric_rdata"]
-reason = "answer, loaded in the core domain before the answer toggle and held until the next request"
+reason = "answer, loaded in the core domain before the answer toggle and held until the next request. Release 1.0 also reloads it with 0 in a core reset, which the fabric side can take before it sees the reset (doc/design_review.rst, E16); the 1.1 sources load it only with a real answer"

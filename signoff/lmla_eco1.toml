@@ -124,4 +124,4 @@ reason = "request payload, held in the slave's registers from the request toggle
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.fabric_error", "u_bridge.fabric_rdata"]
-reason = "answer, loaded in the core domain before the answer toggle and held until the next request"
+reason = "answer, loaded through its own clock gate only at the core edge that flips the answer toggle, and held through either reset until the next answer"
