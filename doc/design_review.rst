@@ -171,7 +171,7 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - ``core_rst_n`` asserted while a locked write crosses. The reset clears run, so a write carried out after it would be taken. The testbench also found that a reset in the cycles in which the core domain answers cleared the bridge's answer register before the fabric side took it, so the refused write was answered OKAY.
      - minor
      - The bridge drops a crossing request on either reset, so the write is never carried out, and the registers read their reset values. The answer registers load only with a real answer (E16), so the answer is ERROR.
-     - ``reset_core`` and ``reset_both`` runs: a locked write as a new kind of crossing access
+     - ``reset_core`` and ``reset_both`` runs: a locked write as a new kind of crossing access, which must be answered ERROR
    * - E10
      - ``ahb_hresetn`` asserted while a locked write crosses.
      - none
@@ -206,7 +206,7 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - Found after release, not in review: the 1.0 bridge opens ``core_gclk`` for the whole link reset, and its answer registers load on every opened edge. From 2 to 3 core edges after ``core_rst_n`` falls they take 0 with no answer toggle, while the fabric side, which learns of the reset at its second edge, can still complete an answer that the toggle announced. A read can then end OKAY with data 0, a refused access OKAY, and in silicon the bus can stall or give a one-cycle ERROR.
      - serious
      - The answer registers get their own clock gate, ``u_answer_gate``, opened by ``rsp_valid`` with the link reset high, which is exactly the edge at which the toggle flips. They hold through either reset and every other opening of ``core_gclk``. No other register that a domain samples without a synchronizer changes in a reset of the other domain before that domain sees it. Releases 1.0 and 1.1 as first laid out keep the fault.
-     - ``reset_answer`` run (core reset swept across a table read with run clear and set, fails on the 1.0 bridge), ``reset_core`` and ``reset_both`` runs, equivalence and frozen checks of lmla_eco1
+     - ``reset_core`` run of the 1.1 testbench (core reset swept across a table read with run clear and set, fails on the 1.0 bridge), ``reset_both`` run, equivalence and frozen checks of lmla_eco1
    * - L1
      - The 1.0 ``frames`` runs write the three registers with run set, so on 1.1 they would get ERROR and stop.
      - serious
