@@ -34,6 +34,15 @@ proc pin_net {inst pin} {
   return $net
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driving cell"
+}
+
 proc net_named {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
@@ -182,6 +191,66 @@ lassign [split_at_load $bit1_flop D id_bit1] bit1_next bit1_fed
 new_cell id_read_n INVx1_ASAP7_75t_R [list A $id_read Y new]
 new_cell id_bit0 AND2x2_ASAP7_75t_R [list A $bit0_next B [net_named eco1_id_read_n_net] Y $bit0_fed]
 new_cell id_bit1 OR2x2_ASAP7_75t_R [list A $bit1_next B $id_read Y $bit1_fed]
+
+# ANSWER GATE
+# The answer registers get a clock gate of their own, opened by
+# bridge_clock_enable with the link reset released, which is rsp_valid out of
+# reset. The new gate takes over bridge_clk and its local tree. The answer
+# toggle, which must see the link reset, moves to the old gate through two
+# buffers like the tree's, so that its clock arrives as before.
+set bridge_gate [existing_inst u_bridge_gate.u_icg ICG*]
+set bridge_clk [pin_net $bridge_gate GCLK]
+set bridge_enable [pin_net $bridge_gate ENA]
+if {[$bridge_clk getName] ne "bridge_clk" || [$bridge_enable getName] ne "bridge_clock_enable"} {
+  error "[$bridge_gate getName] drives [$bridge_clk getName] from [$bridge_enable getName]"
+}
+
+set toggle_flop [existing_inst {u_bridge.rsp_toggle_q$_SDFF_PN0_} SDFH*]
+set toggle_leaf_driver [net_driver [pin_net $toggle_flop CLK]]
+set toggle_root_driver [net_driver [pin_net $toggle_leaf_driver A]]
+if {![string match BUFx12* [[$toggle_leaf_driver getMaster] getName]] ||
+    ![string match BUFx12* [[$toggle_root_driver getMaster] getName]] || [pin_net $toggle_root_driver A] ne $bridge_clk} {
+  error "[$toggle_flop getName] is not two buffers below bridge_clk"
+}
+
+# The toggle's next state is NOR(!toggle, link reset), and the link reset is
+# made from the two reset synchronizers of the core side.
+set toggle_next [net_driver [pin_net $toggle_flop D]]
+if {![string match NOR2* [[$toggle_next getMaster] getName]]} {
+  error "[$toggle_flop getName]/D is driven by a [[$toggle_next getMaster] getName], expected NOR2"
+}
+set link_reset {}
+foreach pin {A B} {
+  set net [pin_net $toggle_next $pin]
+  set driver [net_driver $net]
+  if {![string match INV* [[$driver getMaster] getName]] || [pin_net $driver A] ne [pin_net $toggle_flop QN]} {
+    set link_reset $net
+  }
+}
+set link_driver [net_driver $link_reset]
+set link_inputs [string map {\\ ""} [fanin_registers $link_driver 8]]
+if {$link_inputs ne [list {u_core_reset.hold_q[1]$_DFF_P_} {u_fabric_seen_reset.hold_q[1]$_DFF_P_}]} {
+  error "[$link_reset getName] is not the link reset: $link_inputs"
+}
+
+[$bridge_gate findITerm GCLK] disconnect
+new_cell link_ready INVx1_ASAP7_75t_R [list A $link_reset Y new]
+new_cell answer_enable AND2x2_ASAP7_75t_R [list A $bridge_enable B [net_named eco1_link_ready_net] Y new]
+new_cell answer_gate [[$bridge_gate getMaster] getName] [list CLK [pin_net $bridge_gate CLK] \
+  ENA [net_named eco1_answer_enable_net] SE [pin_net $bridge_gate SE] GCLK $bridge_clk]
+dict set anchor_cells eco1_answer_gate $bridge_gate
+
+[$toggle_flop findITerm CLK] disconnect
+set toggle_gclk [odb::dbNet_create $block eco1_toggle_gclk]
+[$bridge_gate findITerm GCLK] connect $toggle_gclk
+new_cell toggle_root [[$toggle_root_driver getMaster] getName] [list A $toggle_gclk Y new]
+new_cell toggle_leaf [[$toggle_leaf_driver getMaster] getName] [list A [net_named eco1_toggle_root_net] Y new]
+[$toggle_flop findITerm CLK] connect [net_named eco1_toggle_leaf_net]
+dict set anchor_cells eco1_toggle_root $bridge_gate
+dict set anchor_cells eco1_toggle_leaf $toggle_flop
+foreach net [list $toggle_gclk [net_named eco1_toggle_root_net] [net_named eco1_toggle_leaf_net]] {
+  $net setSigType CLOCK
+}
 
 puts "ECO cells added: [llength $new_cells]"
 
