@@ -234,7 +234,10 @@ if {$link_inputs ne [list {u_core_reset.hold_q[1]$_DFF_P_} {u_fabric_seen_reset.
 }
 
 [$bridge_gate findITerm GCLK] disconnect
+# The link reset's median load lies some 90 um north of the bridge, so the
+# inverter stands by the toggle's next-state gate, which the same net reaches.
 new_cell link_ready INVx1_ASAP7_75t_R [list A $link_reset Y new]
+dict set anchor_cells eco1_link_ready $toggle_next
 new_cell answer_enable AND2x2_ASAP7_75t_R [list A $bridge_enable B [net_named eco1_link_ready_net] Y new]
 new_cell answer_gate [[$bridge_gate getMaster] getName] [list CLK [pin_net $bridge_gate CLK] \
   ENA [net_named eco1_answer_enable_net] SE [pin_net $bridge_gate SE] GCLK $bridge_clk]
