@@ -13,7 +13,8 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "Release 1.1 is patched into the 1.0 final database. The patch adds 12 cells (eco1_*) on fill and removes no gate of the 1.0 logic, because it puts gates in front of the register write enable, the answer and two read-data bits and leaves no gate without a load. The fill under the new cells is removed, and the frozen check does not count fill (run R8 listed the removed fill cells here, and the check failed them as matching no change)."
+reason = "Release 1.1 is patched into the 1.0 final database. The patch adds 17 cells (eco1_*) on fill and removes no gate of the 1.0 logic. Twelve put gates in front of the register write enable, the answer and two read-data bits, and leave no gate without a load. Five give the bridge's answer registers a clock gate of their own (doc/design_review.rst, E16): eco1_answer_gate, enabled by bridge_clock_enable with the link reset released, takes over bridge_clk, so the tree's root buffer clkbuf_0_bridge_clk changes driver, and the answer toggle moves to the old gate through two new buffers like the tree's (eco1_toggle_root, eco1_toggle_leaf). These five clock-tree changes are listed under except. The fill under the new cells is removed, and the frozen check does not count fill."
+except = ["clkbuf_0_bridge_clk", "eco1_answer_gate", "eco1_toggle_leaf", "eco1_toggle_root", "u_bridge.rsp_toggle_q$_SDFF_PN0_"]
 
 [[goal]]
 figure = "cells_moved"
