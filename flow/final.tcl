@@ -157,11 +157,10 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $flow_build/final.v
 
 # EXTRACTION
-# The technology LEF gives the cut layers no resistance, so the via values
-# come from the platform's setRC.tcl (kilohms there, ohms in the database),
-# as in set_via_resistance of flow/corners.tcl, which this stage does not
-# load. They are set after the database is written, so final.odb, the start
-# of the 1.1 patch, stays as it was, and only the SPEF takes them.
+# The technology LEF gives the cut layers no resistance. The database holds
+# the platform's via values from synthesis on, and they are set again here
+# from setRC.tcl (kilohms there, ohms in the database), so that the hand-off
+# SPEF does not rest on that. This stage does not load flow/corners.tcl.
 set vias_set 0
 set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 while {[gets $rc line] >= 0} {
