@@ -259,7 +259,7 @@ A write to ``BEAM_MAX``, ``MAX_ACTIVE`` or ``BIN_SHIFT`` while run is set is ans
 
 To change the settings, software clears run, polls ``STATUS`` until idle reads 1, writes the registers and sets run again. Words that are still draining when run is set again are counted in the new frame, which is why software waits for idle first. An ERROR on a core register can also come from a core reset. Software that needs the cause reads ``CTRL``: an OKAY read with run at 1 means that the write was refused because run was set.
 
-Release 1.0 takes writes to ``BEAM_MAX``, ``MAX_ACTIVE`` and ``BIN_SHIFT`` at any time, and its ID reads 0x01 in bits 7:0. Software tells the two layouts apart by ID.
+Release 1.0 takes writes to ``BEAM_MAX``, ``MAX_ACTIVE`` and ``BIN_SHIFT`` at any time, and its ID reads 0x01 in bits 7:0. Software tells the two layouts apart by ID. The 1.0 bridge, and that of release 1.1 as first laid out, reloads its answer registers during a core reset (design_review.rst, E16). A core reset across a core-domain access can then end a read OKAY with data 0 or a refused access OKAY, and it can leave ``ahb_hreadyout`` low until ``ahb_hresetn`` or give a one-cycle ERROR.
 
 Table windows
 ~~~~~~~~~~~~~
