@@ -239,8 +239,25 @@ if {$link_inputs ne [list {u_core_reset.hold_q[1]$_DFF_P_} {u_fabric_seen_reset.
 new_cell link_ready INVx1_ASAP7_75t_R [list A $link_reset Y new]
 dict set anchor_cells eco1_link_ready $toggle_next
 new_cell answer_enable AND2x2_ASAP7_75t_R [list A $bridge_enable B [net_named eco1_link_ready_net] Y new]
+
+# The new gate takes its test enable from the scan-enable leaf of the answer
+# data registers. Released for one more pin, the old gate's leaf was routed
+# twice with the same short to a VDD via at a far flop (run R12).
+set answer_flop [existing_inst {u_bridge.fabric_rdata\[0\]$_DFF_P_} SDFH*]
+set answer_scan_enable [pin_net $answer_flop SE]
+set leaf $answer_scan_enable
+for {set level 0} {$level < 12 && [llength [$leaf getBTerms]] == 0} {incr level} {
+  set driver [net_driver $leaf]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set leaf [pin_net $driver A]
+}
+if {[lsearch [lmap bterm [$leaf getBTerms] {$bterm getName}] scan_en] < 0 || $answer_scan_enable eq [pin_net $bridge_gate SE]} {
+  error "[$answer_scan_enable getName] is not a scan_en leaf apart from [[pin_net $bridge_gate SE] getName]"
+}
 new_cell answer_gate [[$bridge_gate getMaster] getName] [list CLK [pin_net $bridge_gate CLK] \
-  ENA [net_named eco1_answer_enable_net] SE [pin_net $bridge_gate SE] GCLK $bridge_clk]
+  ENA [net_named eco1_answer_enable_net] SE $answer_scan_enable GCLK $bridge_clk]
 dict set anchor_cells eco1_answer_gate $bridge_gate
 
 [$toggle_flop findITerm CLK] disconnect
