@@ -216,7 +216,7 @@ Release 1.1 is an ECO on the 1.0 layout. A write to ``BEAM_MAX``, ``MAX_ACTIVE``
      - Every row of the 1.0 layout is filled, so each new cell lands on fill under wiring. The router then also moves neighbours and clock trunks.
      - serious
      - The rerouted nets are bounded by the patch's nets, every net with M1 to M3 wiring over a new cell, and an allowance measured in a trial, all taken from the 1.0 database.
-     - ``nets_rerouted`` goal of signoff/lmla_eco1.toml. In run R7 the 1.0 database gave 20 patch nets and 33 nets with M1 to M3 wiring over a new cell, and no route ended clean. From run R8 the patch places each new cell where no kept net has M1 to M3 wiring over it (0 such nets); sign-off measured 67 rerouted nets (21 patch nets, 46 neighbours), and the goal is 80
+     - ``nets_rerouted`` goal of signoff/lmla_eco1.toml. In run R7 the 1.0 database gave 20 patch nets and 33 nets with M1 to M3 wiring over a new cell, and no route ended clean. From run R8 the patch places each new cell where no kept net has M1 to M3 wiring over it (0 such nets); sign-off measured 67 rerouted nets (21 patch nets, 46 neighbours). With the answer gate (E16) the patch has 32 nets, and run R12 rerouted 77 (45 neighbours). The goal is 80
    * - L3
      - Routing with every other net kept as regular wiring stopped in R2 with 189 violations after several whole-die passes of about ten minutes.
      - serious

@@ -258,14 +258,14 @@ The slave does not support:
 Release 1.1
 -----------
 
-Release 1.1 is the 1.0 layout with one functional ECO (interface.rst gives the behaviour and how 1.0 differs). Its views come from the same scripts, written from the ECO database into build/eco1/flow/views with their own manifest (``make eco1-views``, then ``make FLOW_BUILD=build/eco1/flow views-manifest`` as ``make signoff`` runs it). runs/r8_eco1_route.rst records the run that made them. The outline, pins, pin order, placement of every 1.0 cell and the clock tree's cells and sinks stay those of 1.0, and sign-off's frozen check holds them to it.
+Release 1.1 is the 1.0 layout with one functional ECO (interface.rst gives the behaviour and how 1.0 differs). Its views come from the same scripts, written from the ECO database into build/eco1/flow/views with their own manifest (``make eco1-views``, then ``make FLOW_BUILD=build/eco1/flow views-manifest`` as ``make signoff`` runs it). runs/r12_answer_gate.rst records the run that made them. The outline, pins, pin order and placement of every 1.0 cell stay those of 1.0, and so do the clock tree's cells and sinks but for five changes of the answer gate (the gate, two buffers to the answer toggle, the toggle and the root buffer of ``bridge_clk``). Sign-off's frozen check holds them to it, with those five listed.
 
-How the 1.1 views differ from 1.0's, as compared in run R8:
+How the 1.1 views differ from 1.0's, as compared in run R12:
 
 - lmla.lef is the same file, byte for byte.
-- lmla.v gains 12 cells (``eco1_*``) and the nets between them. The fill in the GDS differs where the new cells stand.
-- lmla.spef differs on the 21 patch nets and on the nets that the router moved beside them, among them wires of the ``ahb_hclk`` tree near the new cells.
-- In the Liberty models, the setup arcs of the AHB address and control inputs grow by up to 35 ps at SS, 18 ps at TT and 10 ps at FF, because the ID read path now passes one more gate before ``hrdata[1:0]``. Every other arc moves by 2.1 ps at most (SS): the AHB hold and clock-to-output arcs by 1.7 to 2.1 ps, those of ``core_rst_n`` by up to 1.7 ps, and the lane ports by under 0.1 ps. The models were compared table by table with a script that is not part of the project.
+- lmla.v gains 17 cells (``eco1_*``) and the nets between them, among them a clock gate for the bridge's answer registers and two clock buffers. The fill in the GDS differs where the new cells stand.
+- lmla.spef differs on the 32 patch nets and on the 45 nets that the router moved beside them, among them wires of the ``ahb_hclk`` tree near the new cells.
+- In the Liberty models, the setup arcs of the AHB address and control inputs grow by up to 35 ps at SS, 18 ps at TT and 10 ps at FF, because the ID read path now passes one more gate before ``hrdata[1:0]``. Every other arc moves by 2.1 ps at most (SS): the AHB hold and clock-to-output arcs by 1.7 to 2.1 ps, those of ``core_rst_n`` by up to 1.7 ps, the scan ports by 0.11 ps and the lane ports by under 0.1 ps. The models were compared arc by arc with scripts/compare_liberty.
 
 Release 1.2: lmla_compact
 -------------------------

@@ -166,6 +166,17 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 75,171 placed
      - 72,737
 
+   * - R12
+     - 68b3504 (1.0 from an empty folder), 47a757e (1.1 patch)
+     - 1.0 rebuilt, views and own checks; 1.1 with the answer gate: patch, ECO route (first try stopped after two rounds with one short, second clean in one round), fill, GDS, views; 1.0 release run SIGNOFF PASS (29 passed); 1.1 record run SIGNOFF PASS (29 passed); own checks of both pass
+     - 1.0: +7.6 (after the ECO, flow); 1.1: +7.4 (sign-off)
+     - 0
+     - 1.0: +11.8 SS, +5.3 FF (after the ECO, flow); 1.1: +11.9 SS, +9.0 TT, +5.5 FF (sign-off)
+     - 0
+     - 1.0: 0 router violations; 1.1: 0 violations of the ECO after one round (2,368 s), DRC deck 0 in 184 of 920 windows; LVS passed
+     - as R6; 1.1: 73,397 + 17
+     - 85,747
+
    * - T4
      - a3f5568 (``paired``, ``middle``), 3df7a9b (``channels``)
      - compact floorplan trial: placement and placed global route of three variants
@@ -177,12 +188,13 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 45,024 to 45,220 um2 of design area
      - 72,737
 
-runs/signoff.csv holds the main figures of the last record run of each configuration. ``signoff run signoff/lmla.toml --record`` writes the lmla rows (R6's record run; R8's record run wrote the same figures), ``signoff run signoff/lmla_eco1.toml --record`` the lmla_eco1 rows (R8), and ``signoff run signoff/lmla_compact.toml --record`` the lmla_compact rows (R11, commit 685951f). The check ``record`` compares them in later runs and in the release runs.
+runs/signoff.csv holds the main figures of the last record run of each configuration. ``signoff run signoff/lmla.toml --record`` writes the lmla rows (R6's record run; R8's record run wrote the same figures), ``signoff run signoff/lmla_eco1.toml --record`` the lmla_eco1 rows (R12, the layout with the answer gate), and ``signoff run signoff/lmla_compact.toml --record`` the lmla_compact rows (R11, commit 685951f). The check ``record`` compares them in later runs and in the release runs.
 
-CI: ``.ci/run`` on a clean clone of commit b64e169, with ../shared beside it and an empty HOME, passed in 873 s, beside 1.0's and 1.1's own checks. The clone of 032e480 in the session before passed in 991 s beside a detailed route.
+CI: ``.ci/run`` on a clean clone of commit 68b3504, with ../shared beside it and an empty HOME, passed in 762 s, beside 1.0's flow from synthesis to detailed route. The clone of b64e169 passed in 873 s beside 1.0's and 1.1's own checks.
 
 Records:
 
+- r12_answer_gate.rst: the answer gate of release 1.1 as an ECO on the 1.0 database, the first route's repeated short and its fix, the via-resistance finding, 1.0 rebuilt with R9's views, and the sign-off of the 1.1 layout
 - r9_lmla_manifest.txt, r9_eco1_manifest.txt, r11_compact_manifest.txt: size and SHA-256 of the hand-off views of 1.0, 1.1 and the compact from this session's builds (scripts/views_manifest), for comparison with the next rebuild (scripts/compare_views compares the files themselves)
 - r11_compact_release.rst: the compact built from an empty folder with the fixes of R10's misses, its record and release runs and own checks; the trunk jog that remains; r11_compact.png is its routed density picture
 - r10_compact.rst: the compact's layouts: the abutting-row markers of the first, the second's route and ECO, and the sign-off probe and own checks that found three misses

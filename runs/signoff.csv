@@ -34,16 +34,16 @@ lmla_compact,wire_length_um,578979
 lmla_eco1,bench_latency_cycles,10
 lmla_eco1,bench_peak_rate,4
 lmla_eco1,bench_sustained_rate,2.882
-lmla_eco1,cell_area_um2,9654.79
+lmla_eco1,cell_area_um2,9655.66
 lmla_eco1,core_area_um2,85746.6
 lmla_eco1,die_area_um2,87071.3
 lmla_eco1,excepted_endpoints,790
 lmla_eco1,exceptions,16
-lmla_eco1,hold_slack_ns,0.005332
+lmla_eco1,hold_slack_ns,0.005451
 lmla_eco1,max_delays_ns,13.676
 lmla_eco1,period_ns,1.176
-lmla_eco1,power_mw,100.993
-lmla_eco1,setup_slack_ns,0.00743
-lmla_eco1,synth_cells,62285
-lmla_eco1,timed_endpoints,47850
-lmla_eco1,wire_length_um,596267
+lmla_eco1,power_mw,100.996
+lmla_eco1,setup_slack_ns,0.007371
+lmla_eco1,synth_cells,61516
+lmla_eco1,timed_endpoints,47852
+lmla_eco1,wire_length_um,596317

@@ -20,11 +20,10 @@ except = ["clkbuf_0_bridge_clk", "eco1_answer_gate", "eco1_toggle_leaf", "eco1_t
 figure = "cells_moved"
 max = 0
 
-# 21 nets change pins in the patch, and none of the kept nets has M1 to M3
-# wiring over a new cell. The router moved 46 neighbours beside them in run
-# R8 (67 in all; 66 with the 20 patch nets of R8's first layout). The bound
-# leaves 13 nets over the measured figure, far under the cap of 1% of the
-# block's 76,065 nets.
+# 32 nets change pins in the patch, and none of the kept nets has M1 to M3
+# wiring over a new cell. The router moved 45 neighbours beside them in run
+# R12 (77 in all; R8 had 67 with 21 patch nets). The bound is far under the
+# cap of 1% of the block's 76,065 nets.
 [[goal]]
 figure = "nets_rerouted"
 max = 80

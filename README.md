@@ -10,24 +10,28 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off (below). Release 1.2, the compact derivative `lmla_compact`, is not signed off: one `make signoff` of it from an empty folder (run R11, runs/r11_compact_release.rst) gave SIGNOFF PASS in its record run and its release run (29 passed, commit 685951f), and every own check passed but the rule report, which finds an M5 jog on two clock trunk nets.
+Release 1.0 and release 1.1 are signed off (below). Release 1.1 is the layout of run R12, whose bridge loads its answer registers only with a real answer (the answer gate). Release 1.2, the compact derivative `lmla_compact`, is not signed off: one `make signoff` of it from an empty folder (run R11, runs/r11_compact_release.rst) gave SIGNOFF PASS in its record run and its release run (29 passed, commit 685951f), and every own check passed but the rule report, which finds an M5 jog on two clock trunk nets. The compact's sources are the 1.1 sources and carry the answer-register mend, but its R11 layout was built before the mend and does not have it.
+
+These layouts keep the answer-register fault (doc/design_review.rst, E16): every 1.0 layout, whose RTL is frozen; release 1.1 as first laid out at commit 24c9dc1 (runs R8 and R9); and the compact's R11 layout. In them a core reset across a core-domain AHB access can end a read OKAY with data 0 or a refused access OKAY, and it can leave `ahb_hreadyout` low until `ahb_hresetn` or give a one-cycle ERROR (doc/interface.rst, Registers).
 
 Open and weak points:
 
 - Release 1.2 is not signed off. On R11 the rule report fails its trunk item: the detailed route leaves two core_clk trunk nets with a jog of one M6 track on M5, 0.4 um of wire and 4 vias more than 10 um from a pin, and the requirements allow none. The compact's ECO route releases such nets and routes them again, and in three rounds the router made the same jog each time. A fix the router cannot undo (a scripted edit of the jog onto M7, or new guides) needs a new layout run.
 - R11 is one run from an empty folder, but its ECO scripts were committed while its route waited for the lock (before those stages ran), and its ECO repair ran a second time with the same result (runs/r11_compact_release.rst).
+- 1.0 was rebuilt from an empty folder in R12 with R5's flow figures; its LEF, Liberty models, netlist and SDCs have the SHA-256 of R9's (runs/r9_lmla_manifest.txt), its SPEF differs only in its date line, every 1.0 own check passed, and its release run passed with R6's figures (29 passed).
+- Every database holds the platform's via resistances from synthesis on, so the SPEF, Liberty models and port-skew figures of every release include them. flow/final.tcl sets them again before its extraction and stops if it finds none.
 - 1.0 and 1.1 after the compact's commits: the 1.0 rebuild (runs/r9_rebuild.rst) ran from an empty folder with R5's figures to the tenth of a picosecond, and its release run passed with R6's figures (29 passed); 1.1's patch route ran clean and its release run passed with R8's (30 passed); every own check passed on both databases (1.1's scan flush passed alone after a run that collided with a second copy started beside it). R8's manifests were not committed, so no SHA-256 comparison with R8's views is possible; this session's manifests are committed under runs/ for the next one.
 - The compact's rerouted trunk nets and every net of its ECO route are routed without the clock double-spacing rule.
 - The DRC deck samples windows: 328 of the 920 windows of the 1.0 layout have been judged, all clean, the 1.1 layout's default 184, and 214 of the compact's 777 (main run and one further draw; two more draws were not run for lack of time).
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
-- Hold at FF is +5.3 ps in 1.0 and 1.1 and +11.3 ps in the compact, so small changes near those paths need a new check.
+- Hold at FF is +5.3 ps in 1.0, +5.5 ps in 1.1 and +11.3 ps in the compact, so small changes near those paths need a new check.
 - The prover decides mutant 24 (crossbar priority compare) within its CPU limit in some runs and not in others.
 - The locked limits give 96,000 planned cells for `lmla`, `lmla_eco1` and `lmla_compact`, twice the requirements' estimate of about 48,000. The size check passes on either figure (57,692 cells without buffers and ties in 1.0, 57,627 in the compact).
 - Release 1.1's patch script names its edit points from this build of the 1.0 database and checks each against its cell, so a 1.0 database built differently stops it.
 
 ## Release 1.0
 
-Release 1.0 of `lmla` is the layout that commit ca8db16 builds. A clean `make signoff` of it (run R6) gave SIGNOFF PASS in its record and release runs (29 checks passed, 5 not applicable), and R7 and R8 gave the same figures on a new machine. runs/r6_release.rst has the whole table of targets.
+Release 1.0 of `lmla` is the layout that commit ca8db16 builds. A clean `make signoff` of it (run R6) gave SIGNOFF PASS in its record and release runs (29 checks passed, 5 not applicable), and R7 and R8 gave the same figures on a new machine. R9 and R12 rebuilt it from an empty folder with R5's flow figures (R12's views have the SHA-256 of R9's). runs/r6_release.rst has the whole table of targets.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -40,14 +44,17 @@ Release 1.0 of `lmla` is the layout that commit ca8db16 builds. A clean `make si
 
 ## Release 1.1
 
-Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERROR while run is set, and its ID reads 0x4C4D1F02 (doc/interface.rst). It is the layout that commit 24c9dc1 builds with `make eco1`, as an ECO on the 1.0 final database: eco/rtl.patch and eco/tb.patch are applied to a copy in build/eco1/src, 12 gates are placed on fill, and the 21 changed nets are routed with every other net kept. runs/r8_eco1_route.rst has the whole table.
+Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERROR while run is set, its ID reads 0x4C4D1F02, and its bridge loads the answer registers only with a real answer, so a core reset across an access gives ERROR or an OKAY that carries the data read (doc/interface.rst). It is the layout that commit 47a757e builds with `make eco1`, as an ECO on the 1.0 final database: eco/rtl.patch and eco/tb.patch are applied to a copy in build/eco1/src, 17 gates are placed on fill, and the 32 changed nets are routed with every other net kept. runs/r12_answer_gate.rst has the run. Release 1.1 as first laid out, without the answer gate, is what `make eco1` builds at commit 24c9dc1 (runs/r8_eco1_route.rst).
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| sign-off of lmla_eco1 | SIGNOFF PASS | 29 passed in the record run, 30 in the release run | R8, 24c9dc1 |
-| setup / hold at SS, TT, FF | 0 ps | +7.4 / +11.9, +8.8, +5.3 ps | sign-off, R8, 24c9dc1 |
-| ECO bounds | 0 cells moved, at most 80 nets rerouted | 0 moved, 12 added, 67 rerouted | sign-off frozen, R8, 24c9dc1 |
-| own checks of the 1.1 database | pass | all passed | R8, 24c9dc1 |
+| sign-off of lmla_eco1 | SIGNOFF PASS | 29 passed in the record run | R12, 47a757e |
+| setup at SS (estimate: typical SRAM views) | 1.176 ns, 35 ps uncertainty | +7.4 ps (TT +219.8, FF +311.2) | sign-off, R12, 47a757e |
+| hold at SS / TT / FF | 10 ps uncertainty | +11.9 / +9.0 / +5.5 ps, both modes | sign-off, R12, 47a757e |
+| ECO bounds | 0 cells moved, at most 80 nets rerouted | 0 moved, 17 added, 77 rerouted | sign-off frozen, R12, 47a757e |
+| function on the 1.1 sources | bench, coverage, mutants | sixteen items pass (latency 10, peak 4.000, sustained 2.882); mutants pass with survivor 24 (undecided within the prover's limit) and 3 control survivors | sign-off, R12, 47a757e |
+| layout | routing, DRC deck, LVS, IR 3% | 0 router violations of the ECO; DRC 0 markers in 184 of 920 windows; LVS passes; IR 0.685% | sign-off, R12, 47a757e |
+| own checks of the 1.1 database | pass | rule report, final check (SLVT 8.1%), port skew -39.5 to +33.0 ps at SS, views, reset X, scan flush | R12, 47a757e |
 
 ## Release 1.2 (not signed off)
 
