@@ -168,7 +168,7 @@ Each run that decided something has a record below. Figures are at the slow corn
 
    * - R12
      - 68b3504 (1.0 from an empty folder), 47a757e (1.1 patch)
-     - 1.0 rebuilt, views and own checks; 1.1 with the answer gate: patch, ECO route (first try stopped after two rounds with one short, second clean in one round), fill, GDS, views; 1.0 release run SIGNOFF PASS (29 passed); 1.1 record run SIGNOFF PASS (29 passed); own checks of both pass
+     - 1.0 rebuilt, views and own checks; 1.1 with the answer gate: patch, ECO route (first try stopped after two rounds with one short, second clean in one round), fill, GDS, views; 1.0 release run SIGNOFF PASS (29 passed); 1.1 record run SIGNOFF PASS (29 passed), release run at 0ee1c08 SIGNOFF PASS (30 passed); own checks of both pass
      - 1.0: +7.6 (after the ECO, flow); 1.1: +7.4 (sign-off)
      - 0
      - 1.0: +11.8 SS, +5.3 FF (after the ECO, flow); 1.1: +11.9 SS, +9.0 TT, +5.5 FF (sign-off)
@@ -190,12 +190,12 @@ Each run that decided something has a record below. Figures are at the slow corn
 
 runs/signoff.csv holds the main figures of the last record run of each configuration. ``signoff run signoff/lmla.toml --record`` writes the lmla rows (R6's record run; R8's record run wrote the same figures), ``signoff run signoff/lmla_eco1.toml --record`` the lmla_eco1 rows (R12, the layout with the answer gate), and ``signoff run signoff/lmla_compact.toml --record`` the lmla_compact rows (R11, commit 685951f). The check ``record`` compares them in later runs and in the release runs.
 
-CI: ``.ci/run`` on a clean clone of commit 68b3504, with ../shared beside it and an empty HOME, passed in 762 s, beside 1.0's flow from synthesis to detailed route. The clone of b64e169 passed in 873 s beside 1.0's and 1.1's own checks.
+CI: ``.ci/run`` on a clean clone of commit 0ee1c08, with ../shared beside it and an empty HOME, passed in 1,051 s, beside 1.1's release run. The clone of 68b3504 passed in 762 s beside 1.0's flow from synthesis to detailed route.
 
 Records:
 
 - r12_answer_gate.rst: the answer gate of release 1.1 as an ECO on the 1.0 database, the first route's repeated short and its fix, the via-resistance finding, 1.0 rebuilt with R9's views, and the sign-off of the 1.1 layout
-- r9_lmla_manifest.txt, r9_eco1_manifest.txt, r11_compact_manifest.txt: size and SHA-256 of the hand-off views of 1.0, 1.1 and the compact from this session's builds (scripts/views_manifest), for comparison with the next rebuild (scripts/compare_views compares the files themselves)
+- r12_lmla_manifest.txt, r12_eco1_manifest.txt, r9_lmla_manifest.txt, r9_eco1_manifest.txt, r11_compact_manifest.txt: size and SHA-256 of the hand-off views (scripts/views_manifest) of 1.0 and 1.1 from R12, of 1.0 and of 1.1 without the answer gate from R9, and of the compact from R11, for comparison with the next rebuild (scripts/compare_views compares the files themselves)
 - r11_compact_release.rst: the compact built from an empty folder with the fixes of R10's misses, its record and release runs and own checks; the trunk jog that remains; r11_compact.png is its routed density picture
 - r10_compact.rst: the compact's layouts: the abutting-row markers of the first, the second's route and ECO, and the sign-off probe and own checks that found three misses
 - r9_rebuild.rst: 1.0 rebuilt beside the compact, with its stamps unchanged by the compact's commits

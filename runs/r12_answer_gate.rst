@@ -157,7 +157,15 @@ Sign-off
      - 9,654.79
      - 9,655.66
 
-Every own check of the 1.1 database passed (``Own checks of the ECO database passed: rule-report check-final port-skew check-views reset-x scan-flush-final``). Port skew at SS is -39.5 to +33.0 ps at ``core_clk`` and -7.0 to +11.7 ps at ``ahb_hclk``, and 8.1% of the cells are SLVT. The record run wrote the lmla_eco1 rows of runs/signoff.csv.
+Every own check of the 1.1 database passed (``Own checks of the ECO database passed: rule-report check-final port-skew check-views reset-x scan-flush-final``). Port skew at SS is -39.5 to +33.0 ps at ``core_clk`` and -7.0 to +11.7 ps at ``ahb_hclk``, and 8.1% of the cells are SLVT. The record run wrote the lmla_eco1 rows of runs/signoff.csv, committed as 0ee1c08. The release run at that commit, ``signoff run signoff/lmla_eco1.toml -j 9 --release``, passed with the same figures:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1066 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lmla_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Time from an empty folder to 1.1's release verdict: 6 h 30 min (12:54 to 19:23), of which 1 h 26 min went to the first 1.1 route. The largest process was 1.1's patch route at 35.6 GB.
 
 What was not checked
 --------------------

@@ -20,7 +20,7 @@ Open and weak points:
 - R11 is one run from an empty folder, but its ECO scripts were committed while its route waited for the lock (before those stages ran), and its ECO repair ran a second time with the same result (runs/r11_compact_release.rst).
 - 1.0 was rebuilt from an empty folder in R12 with R5's flow figures; its LEF, Liberty models, netlist and SDCs have the SHA-256 of R9's (runs/r9_lmla_manifest.txt), its SPEF differs only in its date line, every 1.0 own check passed, and its release run passed with R6's figures (29 passed).
 - Every database holds the platform's via resistances from synthesis on, so the SPEF, Liberty models and port-skew figures of every release include them. flow/final.tcl sets them again before its extraction and stops if it finds none.
-- 1.0 and 1.1 after the compact's commits: the 1.0 rebuild (runs/r9_rebuild.rst) ran from an empty folder with R5's figures to the tenth of a picosecond, and its release run passed with R6's figures (29 passed); 1.1's patch route ran clean and its release run passed with R8's (30 passed); every own check passed on both databases (1.1's scan flush passed alone after a run that collided with a second copy started beside it). R8's manifests were not committed, so no SHA-256 comparison with R8's views is possible; this session's manifests are committed under runs/ for the next one.
+- R12 is not one `make signoff` invocation: in one session from an empty folder, `make eco1` built 1.0 and the 1.1 layout, and the views, both sign-off runs, the own checks and the manifests ran as their own make targets and commands. The 1.1 ECO route ran twice, because its first try repeated one short (runs/r12_answer_gate.rst). The manifests are committed as runs/r12_lmla_manifest.txt and runs/r12_eco1_manifest.txt.
 - The compact's rerouted trunk nets and every net of its ECO route are routed without the clock double-spacing rule.
 - The DRC deck samples windows: 328 of the 920 windows of the 1.0 layout have been judged, all clean, the 1.1 layout's default 184, and 214 of the compact's 777 (main run and one further draw; two more draws were not run for lack of time).
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
@@ -48,7 +48,7 @@ Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERRO
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| sign-off of lmla_eco1 | SIGNOFF PASS | 29 passed in the record run | R12, 47a757e |
+| sign-off of lmla_eco1 | SIGNOFF PASS | 29 passed in the record run, 30 in the release run (commit 0ee1c08) | R12, 47a757e |
 | setup at SS (estimate: typical SRAM views) | 1.176 ns, 35 ps uncertainty | +7.4 ps (TT +219.8, FF +311.2) | sign-off, R12, 47a757e |
 | hold at SS / TT / FF | 10 ps uncertainty | +11.9 / +9.0 / +5.5 ps, both modes | sign-off, R12, 47a757e |
 | ECO bounds | 0 cells moved, at most 80 nets rerouted | 0 moved, 17 added, 77 rerouted | sign-off frozen, R12, 47a757e |
