@@ -23,16 +23,12 @@ if {[report_trunk_guides] ne {}} {
 
 # TRUNK JOGS
 # The requirements allow no trunk wire below M6 beyond 10 um of a pin, and the
-# rule report checks it. The detailed route of R10's second layout left two
-# core_clk trunk nets with a jog on M5 of one M6 track (0.3 and 0.4 um, two
-# and four vias), where a lifted M7 run turns onto M6: lift_trunk_guides
-# gives the end cells of a lifted run a via stack from the layer it came
-# from, and the router used it. A trunk net with routed wire or a via below
-# M6 more than 10 um from each of its pins loses that wire here, and its
-# guides below M6 beyond 10 um of a pin, and is routed with the ECO's nets;
-# a trunk net that a round leaves with such a jog goes into the next round.
-# On R10's database the two jogs lay outside the nets' guides (no guide was
-# dropped), so a new route is not sure to clear them: the rule report judges.
+# rule report checks it. The detailed route can leave a core_clk trunk net
+# with a jog on M5 where its M6 wire changes track, outside the net's guides,
+# and a net routed again from the same surroundings gets the same jog. Such a
+# jog is drawn again on M7 after the route (TRUNK JOG MEND, below). A trunk
+# net has a jog when it has routed wire or a via below M6 more than 10 um from
+# each of its pins.
 set trunk_reach [expr {10.0 * [$block getDbUnitsPerMicron]}]
 set path_iterator [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
@@ -112,27 +108,9 @@ proc trunk_jogs {} {
 }
 
 set jogged [trunk_jogs]
-puts "Trunk nets with wire below M6 beyond 10 um of a pin: [llength $jogged]"
-set trunk_released {}
+puts "Trunk nets with wire below M6 beyond 10 um of a pin after the routing stage: [llength $jogged]"
 foreach entry $jogged {
-  lassign $entry net strays
-  set boxes [pin_boxes $net]
-  set dropped 0
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > 5} {
-      continue
-    }
-    set box [$guide getBox]
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {[pin_distance $centre_x $centre_y $boxes] > $trunk_reach} {
-      odb::dbGuide_destroy $guide
-      incr dropped
-    }
-  }
-  odb::dbWire_destroy [$net getWire]
-  lappend trunk_released [$net getName]
-  puts "  [$net getName]: $strays wires and vias, $dropped guides below M6 dropped, released"
+  puts "  [[lindex $entry 0] getName]: [lindex $entry 1] wires and vias"
 }
 
 proc read_violations {file} {
@@ -203,7 +181,6 @@ foreach violation [read_violations $reports/route_drc.rpt] {
   }
 }
 puts "Nets released for the routing stage's violations: $carried"
-lappend released {*}$trunk_released
 puts "Nets without wires before routing: [llength [unrouted_nets]]"
 
 # CELLS THAT THE REPAIR PLACED
@@ -279,10 +256,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   puts "Round $round: [llength $violations] violations, [llength $own] of them the ECO's, [expr {[clock seconds] - $started}] s"
-  # A trunk net that the round routed with a jog below M6 goes round again.
-  set jogged [trunk_jogs]
-  puts "Round $round: [llength $jogged] trunk nets with wire below M6 beyond 10 um of a pin"
-  if {[llength $own] == 0 && ($jogged eq {} || $round == $rounds)} {
+  if {[llength $own] == 0} {
     break
   }
   if {$round == $rounds} {
@@ -299,15 +273,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
   }
-  foreach entry $jogged {
-    set net [lindex $entry 0]
-    dict set offenders [$net getName] $net
-  }
   foreach {name net} $offenders {
     odb::dbWire_destroy [$net getWire]
     lappend released $name
   }
-  puts "Round $round: [dict size $offenders] nets in violations of the ECO or with trunk jogs released"
+  puts "Round $round: [dict size $offenders] nets in violations of the ECO released"
 }
 
 set released [lsort -unique $released]
@@ -317,8 +287,545 @@ close $list
 if {[unrouted_nets] ne {}} {
   error "Nets left without wires: [lrange [unrouted_nets] 0 9]"
 }
+# TRUNK JOG MEND
+# The detailed route can leave a trunk net with a jog on M5 where its M6 wire
+# changes track: a V5 via down, a short M5 wire across, a V5 via up. Routing
+# the net again brings the same jog back, so the jog is drawn again here, on
+# M7: the M5 wire and its vias are taken out, and the two M6 ends are joined
+# by an M7 wire on an unreserved M7 track, with a VIA67 at each end and the
+# M6 wires extended to that track where needed. Each jog takes the nearest
+# track first. The router's checker then judges a box around each jog, once
+# on the database before the mend and once with every jog drawn on M7; a jog
+# whose box gained a marker goes back to the router's wire plus the next
+# track, and the boxes are judged again, up to eight times. A jog that no
+# track takes stays as it is, and the rule report fails on it.
+# The checker reads the design when it is first called in a session and
+# does not see later wire edits, so each judgement runs in an OpenROAD
+# session of its own on a database written for it.
+set mend_decoder [odb::dbWireDecoder]
+set mend_encoder [odb::dbWireEncoder]
+set mend_reach [expr {3 * [$block getDbUnitsPerMicron]}]
+set mend_margin [expr {1 * [$block getDbUnitsPerMicron]}]
+
+# A wire as a list of elements, each written as a path of its own when the
+# wire is written again:
+#   seg LAYER X1 Y1 X2 Y2 EXT1 EXT2 RULE TYPE   (EXT and RULE empty if none)
+#   via VIA X Y LAYER TYPE KIND                  (LAYER: the layer it is entered from)
+#   rect LAYER X Y DX1 DY1 DX2 DY2 TYPE
+#   iterm ITERM LAYER X Y TYPE, bterm BTERM LAYER X Y TYPE
+proc wire_elements {wire} {
+  global mend_decoder
+  set decoder $mend_decoder
+  $decoder begin $wire
+  set elements {}
+  set points {}
+  set layer ""
+  set x ""
+  set y ""
+  set ext ""
+  set rule ""
+  set type ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_PATH} {
+      set layer [$decoder getLayer]
+      set type [$decoder getWireType]
+      set rule ""
+      set x ""
+      set y ""
+      set ext ""
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      set junction [$decoder getJunctionValue]
+      if {![dict exists $points $junction]} {
+        error "Junction $junction before its point"
+      }
+      lassign [dict get $points $junction] x y
+      set layer [$decoder getLayer]
+      set type [$decoder getWireType]
+      set rule ""
+      set ext ""
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $::odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] next_x next_y
+        set next_ext ""
+      } else {
+        lassign [$decoder getPoint_ext] next_x next_y next_ext
+      }
+      # A point at the current one (the first of a path from a junction)
+      # only starts the next wire.
+      if {$x ne "" && ($next_x != $x || $next_y != $y)} {
+        lappend elements [list seg $layer $x $y $next_x $next_y $ext $next_ext $rule $type]
+      }
+      set x $next_x
+      set y $next_y
+      set ext $next_ext
+      dict set points [$decoder getJunctionId] [list $x $y]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set kind tech
+      } else {
+        set via [$decoder getVia]
+        set kind block
+      }
+      lappend elements [list via $via $x $y $layer $type $kind]
+      set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      set ext ""
+      set rule ""
+      dict set points [$decoder getJunctionId] [list $x $y]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      # The patch's offsets from the point are the four data words from its
+      # opcode on (getRect takes output arguments, which Tcl cannot pass).
+      set id [$decoder getJunctionId]
+      lappend elements [list rect $layer $x $y [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+        [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]] $type]
+    } elseif {$op == $::odb::dbWireDecoder_ITERM} {
+      lappend elements [list iterm [$decoder getITerm] $layer $x $y $type]
+    } elseif {$op == $::odb::dbWireDecoder_BTERM} {
+      lappend elements [list bterm [$decoder getBTerm] $layer $x $y $type]
+    } elseif {$op == $::odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+    } else {
+      error "Wire opcode $op is not handled"
+    }
+  }
+  return $elements
+}
+
+proc write_elements {wire elements} {
+  global mend_encoder
+  set encoder $mend_encoder
+  $encoder begin $wire
+  foreach element $elements {
+    switch -- [lindex $element 0] {
+      seg {
+        lassign $element - layer x1 y1 x2 y2 ext1 ext2 rule type
+        if {$rule ne ""} {
+          $encoder newPath $layer $type $rule
+        } else {
+          $encoder newPath $layer $type
+        }
+        if {$ext1 ne ""} {
+          $encoder addPoint $x1 $y1 $ext1
+        } else {
+          $encoder addPoint $x1 $y1
+        }
+        if {$ext2 ne ""} {
+          $encoder addPoint $x2 $y2 $ext2
+        } else {
+          $encoder addPoint $x2 $y2
+        }
+      }
+      via {
+        lassign $element - via x y layer type kind
+        $encoder newPath $layer $type
+        $encoder addPoint $x $y
+        if {$kind eq "tech"} {
+          $encoder addTechVia $via
+        } else {
+          $encoder addVia $via
+        }
+      }
+      rect {
+        lassign $element - layer x y dx1 dy1 dx2 dy2 type
+        $encoder newPath $layer $type
+        $encoder addPoint $x $y
+        $encoder addRect $dx1 $dy1 $dx2 $dy2
+      }
+      iterm - bterm {
+        lassign $element kind term layer x y type
+        $encoder newPath $layer $type
+        $encoder addPoint $x $y
+        if {$kind eq "iterm"} {
+          $encoder addITerm $term
+        } else {
+          $encoder addBTerm $term
+        }
+      }
+    }
+  }
+  $encoder end
+}
+
+# The shapes of a wire, sorted: layer and box of each wire and via part.
+proc wire_shape_list {wire} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] [$point x] [$point y]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+# The router's markers in each box of a database, judged in an OpenROAD
+# session of its own. Returns one sorted list of markers for each box.
+proc session_markers {odb boxes tag} {
+  global reports
+  set script $reports/trunk_mend_check.tcl
+  set file [open $script w]
+  puts $file {read_db $::env(MEND_ODB)
+set index 0
+foreach box $::env(MEND_BOXES) {
+  drt::check_drc -box $box -output_file $::env(MEND_PREFIX)_$index.rpt
+  incr index
+}}
+  close $file
+  set prefix $reports/trunk_mend_${tag}
+  foreach old [glob -nocomplain ${prefix}_*.rpt] {
+    file delete $old
+  }
+  set ::env(MEND_ODB) $odb
+  set ::env(MEND_BOXES) $boxes
+  set ::env(MEND_PREFIX) $prefix
+  if {[catch {exec openroad -exit -no_init -threads $::env(FLOW_THREADS) $script > $reports/trunk_mend_${tag}.log 2>@1} message]} {
+    error "The router's check of $odb stopped: $message (see $reports/trunk_mend_${tag}.log)"
+  }
+  set markers {}
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    lappend markers [read_markers ${prefix}_$index.rpt]
+    file delete ${prefix}_$index.rpt
+  }
+  return $markers
+}
+
+proc read_markers {file} {
+  if {![file exists $file]} {
+    error "The router's checker wrote no report $file"
+  }
+  set markers {}
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    } elseif {[regexp {^violation type: (.+)$} $line -> type]} {
+      set marker $type
+    } elseif {[regexp {^srcs: (.*)$} $line -> sources]} {
+      append marker " | $sources"
+    } elseif {[regexp {^bbox = (.+)$} $line -> place]} {
+      lappend markers "$marker | $place"
+    } else {
+      close $report
+      error "Unread line in $file: $line"
+    }
+  }
+  close $report
+  return [lsort $markers]
+}
+
+# The jogs of a trunk net: its stray elements (wires, vias and patches with
+# a part below M6 that lie more than 10 um from every pin of the net), joined
+# where they share a point. Returns a list with one entry per group, either
+# {jog STRAYS ENDS}, where the group is M5 wire between two V5 vias whose top
+# points ENDS are on M6, or {other STRAYS} for any other group.
+proc jogs_of {net elements} {
+  global trunk_reach
+  set boxes [pin_boxes $net]
+  set strays {}
+  foreach element $elements {
+    switch -- [lindex $element 0] {
+      seg {
+        lassign $element - layer x1 y1 x2 y2
+        set far [expr {[pin_distance $x1 $y1 $boxes] > $trunk_reach || [pin_distance $x2 $y2 $boxes] > $trunk_reach}]
+        set level [$layer getRoutingLevel]
+      }
+      via {
+        lassign $element - via x y
+        set far [expr {[pin_distance $x $y $boxes] > $trunk_reach}]
+        set level [[$via getBottomLayer] getRoutingLevel]
+      }
+      rect {
+        lassign $element - layer x y
+        set far [expr {[pin_distance $x $y $boxes] > $trunk_reach}]
+        set level [$layer getRoutingLevel]
+      }
+      default {
+        continue
+      }
+    }
+    if {$far && $level <= 5} {
+      lappend strays $element
+    }
+  }
+  # Groups of strays that share a point: a via's or patch's point, or a point
+  # on a wire.
+  set groups {}
+  foreach element $strays {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set touches 0
+      foreach other $group {
+        if {[elements_touch $element $other]} {
+          set touches 1
+          break
+        }
+      }
+      if {$touches} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [linsert $rest end [linsert $joined end $element]]
+  }
+  set result {}
+  foreach group $groups {
+    set ends {}
+    set simple 1
+    foreach element $group {
+      switch -- [lindex $element 0] {
+        via {
+          set via [lindex $element 1]
+          if {[[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+            lappend ends [lrange $element 2 3]
+          } else {
+            set simple 0
+          }
+        }
+        seg - rect {
+          if {[[lindex $element 1] getName] ne "M5"} {
+            set simple 0
+          }
+        }
+      }
+    }
+    if {$simple && [llength $ends] == 2} {
+      lappend result [list jog $group $ends]
+    } else {
+      lappend result [list other $group]
+    }
+  }
+  return $result
+}
+
+# The points of an element: a wire's two ends, a via's or patch's point.
+proc element_points {element} {
+  if {[lindex $element 0] eq "seg"} {
+    return [list [lrange $element 2 3] [lrange $element 4 5]]
+  }
+  return [list [lrange $element 2 3]]
+}
+
+# Whether a point lies on an element: on a wire's centre line, or at a via's
+# or patch's point.
+proc on_element {point element} {
+  lassign $point x y
+  if {[lindex $element 0] eq "seg"} {
+    lassign $element - - x1 y1 x2 y2
+    return [expr {min($x1, $x2) <= $x && $x <= max($x1, $x2) && min($y1, $y2) <= $y && $y <= max($y1, $y2)}]
+  }
+  lassign $element - - element_x element_y
+  return [expr {$x == $element_x && $y == $element_y}]
+}
+
+proc elements_touch {a b} {
+  foreach point [element_points $a] {
+    if {[on_element $point $b]} {
+      return 1
+    }
+  }
+  foreach point [element_points $b] {
+    if {[on_element $point $a]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The M7 tracks within reach of x, nearest first, without the reserved ones
+# (every fourth track from the first, as the rule report counts them).
+proc m7_candidates {x} {
+  global mend_reach block
+  set layer [[ord::get_db_tech] findLayer M7]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] origin count step
+  set first [expr {max(0, int(ceil(double($x - $mend_reach - $origin) / $step)))}]
+  set last [expr {min($count - 1, int(floor(double($x + $mend_reach - $origin) / $step)))}]
+  set candidates {}
+  for {set index $first} {$index <= $last} {incr index} {
+    if {$index % 4 != 0} {
+      set track [expr {$origin + $index * $step}]
+      lappend candidates [list [expr {abs($track - $x)}] $track]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] {lindex $entry 1}]
+}
+
+# The elements that join the two M6 ends on M7 at track x.
+proc m7_bridge {ends x rule type} {
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set via [$tech findVia VIA67]
+  set added {}
+  lassign $ends end_a end_b
+  foreach end $ends {
+    lassign $end end_x end_y
+    if {$end_x != $x} {
+      lappend added [list seg $m6 [expr {min($end_x, $x)}] $end_y [expr {max($end_x, $x)}] $end_y {} {} $rule $type]
+    }
+    lappend added [list via $via $x $end_y $m6 $type tech]
+  }
+  set y_a [lindex $end_a 1]
+  set y_b [lindex $end_b 1]
+  lappend added [list seg $m7 $x [expr {min($y_a, $y_b)}] $x [expr {max($y_a, $y_b)}] {} {} {} $type]
+  return $added
+}
+
+# A net's wire: the router's elements without the strays of its jogs that
+# have a track, with an M7 bridge on that track for each.
+proc mended_elements {net} {
+  global mend_jobs mend_original
+  set name [$net getName]
+  set elements [dict get $mend_original $name]
+  set bridges {}
+  foreach job $mend_jobs {
+    lassign $job job_name strays ends rule type tracks choice
+    if {$job_name ne $name || $choice < 0} {
+      continue
+    }
+    set elements [lmap element $elements {expr {$element in $strays ? [continue] : $element}}]
+    lappend bridges {*}[m7_bridge $ends [lindex $tracks $choice] $rule $type]
+  }
+  return [concat $elements $bridges]
+}
+
+proc mend_box {ends} {
+  global mend_reach mend_margin
+  lassign $ends end_a end_b
+  return [list [expr {min([lindex $end_a 0], [lindex $end_b 0]) - $mend_reach - $mend_margin}] \
+               [expr {min([lindex $end_a 1], [lindex $end_b 1]) - $mend_margin}] \
+               [expr {max([lindex $end_a 0], [lindex $end_b 0]) + $mend_reach + $mend_margin}] \
+               [expr {max([lindex $end_a 1], [lindex $end_b 1]) + $mend_margin}]]
+}
+
+# The wire's type and rule where a jog meets M6, for the M6 extensions.
+proc jog_rule {elements ends} {
+  set type ROUTED
+  set rule ""
+  foreach element $elements {
+    if {[lindex $element 0] eq "seg" && [[lindex $element 1] getName] eq "M6"} {
+      lassign $element - - x1 y1 x2 y2 - - seg_rule seg_type
+      foreach end $ends {
+        lassign $end end_x end_y
+        if {$y1 == $end_y && $y2 == $end_y && min($x1, $x2) <= $end_x && $end_x <= max($x1, $x2)} {
+          set rule $seg_rule
+          set type $seg_type
+        }
+      }
+    }
+  }
+  return [list $rule $type]
+}
+
+# Mends the jogs of the given trunk nets. Returns the number mended.
+proc mend_jogs {nets} {
+  global mend_jobs mend_original eco_build
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set mend_jobs {}
+  set mend_original {}
+  foreach net $nets {
+    set wire [$net getWire]
+    set elements [wire_elements $wire]
+    set shapes [wire_shape_list $wire]
+    # The wire written again element by element must give the same shapes
+    # and decode to the same elements.
+    write_elements $wire $elements
+    if {[wire_shape_list $wire] ne $shapes || [wire_elements $wire] ne $elements} {
+      error "[$net getName]: the wire written again differs from the router's"
+    }
+    dict set mend_original [$net getName] $elements
+    foreach group [jogs_of $net $elements] {
+      if {[lindex $group 0] eq "other"} {
+        puts "  [$net getName]: [llength [lindex $group 1]] elements below M6 that are not an M5 jog between two M6 points, left as they are"
+        continue
+      }
+      lassign $group - strays ends
+      lappend mend_jobs [list [$net getName] $strays $ends {*}[jog_rule $elements $ends] \
+        [m7_candidates [lindex $ends 0 0]] 0]
+      puts [format "  %s: jog of %d elements from (%.3f, %.3f) to (%.3f, %.3f) um" [$net getName] [llength $strays] \
+        {*}[lmap value [concat {*}$ends] {expr {double($value) / $units}}]]
+    }
+  }
+  if {$mend_jobs eq {}} {
+    return 0
+  }
+  set boxes [lmap job $mend_jobs {mend_box [lindex $job 2]}]
+  write_db $eco_build/eco_unmended.odb
+  set before [session_markers $eco_build/eco_unmended.odb $boxes before]
+  file delete $eco_build/eco_unmended.odb
+  for {set trial 1} {$trial <= 8} {incr trial} {
+    foreach name [lsort -unique [lmap job $mend_jobs {lindex $job 0}]] {
+      set net [[ord::get_db_block] findNet $name]
+      write_elements [$net getWire] [mended_elements $net]
+    }
+    if {[lsearch -exact -index 6 -not $mend_jobs -1] < 0} {
+      break
+    }
+    write_db $eco_build/eco_mend_trial.odb
+    set after [session_markers $eco_build/eco_mend_trial.odb $boxes trial$trial]
+    file delete $eco_build/eco_mend_trial.odb
+    set moved 0
+    for {set index 0} {$index < [llength $mend_jobs]} {incr index} {
+      lassign [lindex $mend_jobs $index] name - - - - tracks choice
+      if {$choice < 0} {
+        continue
+      }
+      set added {}
+      foreach marker [lindex $after $index] {
+        if {[lsearch -exact -sorted [lindex $before $index] $marker] < 0} {
+          lappend added $marker
+        }
+      }
+      set track [format %.3f [expr {double([lindex $tracks $choice]) / $units}]]
+      if {$added eq {}} {
+        puts "  $name: trial $trial, M7 track at x $track um, [llength [lindex $before $index]] markers in the box before and after"
+        continue
+      }
+      puts "  $name: trial $trial, M7 track at x $track um adds [llength $added] markers, such as [lindex $added 0]"
+      incr choice
+      if {$choice >= [llength $tracks] || $trial == 8} {
+        puts "  $name: no track tried takes the jog, left as it is"
+        set choice -1
+      }
+      lset mend_jobs $index 6 $choice
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+  # The wires as judged last: a jog without a track has the router's wire.
+  foreach name [lsort -unique [lmap job $mend_jobs {lindex $job 0}]] {
+    set net [[ord::get_db_block] findNet $name]
+    write_elements [$net getWire] [mended_elements $net]
+  }
+  return [llength [lsearch -all -exact -index 6 -not $mend_jobs -1]]
+}
+
 set jogged [trunk_jogs]
 puts "Trunk nets with wire below M6 beyond 10 um of a pin after the route: [llength $jogged]"
+foreach entry $jogged {
+  puts "  [[lindex $entry 0] getName]: [lindex $entry 1] wires and vias"
+}
+set mended [mend_jogs [lmap entry $jogged {lindex $entry 0}]]
+set jogged [trunk_jogs]
+puts "Trunk jogs mended on M7: $mended; trunk nets with wire below M6 beyond 10 um of a pin left: [llength $jogged]"
 foreach entry $jogged {
   puts "  [[lindex $entry 0] getName]: [lindex $entry 1] wires and vias"
 }
