@@ -107,10 +107,33 @@ proc trunk_jogs {} {
   return $jogged
 }
 
+# A jogged net loses its wire, and its guides below M6 beyond 10 um of a pin,
+# and is routed with the ECO's nets. The route gives it the same jog, which
+# the mend below draws on M7; with the jogged nets kept as they were, this
+# layout's ECO route lost the pin access of an untouched net and stopped at
+# 102 markers in each round (runs/r13_compact_signoff.rst).
 set jogged [trunk_jogs]
-puts "Trunk nets with wire below M6 beyond 10 um of a pin after the routing stage: [llength $jogged]"
+puts "Trunk nets with wire below M6 beyond 10 um of a pin: [llength $jogged]"
+set trunk_released {}
 foreach entry $jogged {
-  puts "  [[lindex $entry 0] getName]: [lindex $entry 1] wires and vias"
+  lassign $entry net strays
+  set boxes [pin_boxes $net]
+  set dropped 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 5} {
+      continue
+    }
+    set box [$guide getBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[pin_distance $centre_x $centre_y $boxes] > $trunk_reach} {
+      odb::dbGuide_destroy $guide
+      incr dropped
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend trunk_released [$net getName]
+  puts "  [$net getName]: $strays wires and vias, $dropped guides below M6 dropped, released"
 }
 
 proc read_violations {file} {
@@ -181,6 +204,7 @@ foreach violation [read_violations $reports/route_drc.rpt] {
   }
 }
 puts "Nets released for the routing stage's violations: $carried"
+lappend released {*}$trunk_released
 puts "Nets without wires before routing: [llength [unrouted_nets]]"
 
 # CELLS THAT THE REPAIR PLACED
