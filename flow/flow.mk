@@ -103,11 +103,34 @@ $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb ;
 # Repair on the routed database (flow/eco.tcl), then a detailed route of the
 # whole block from the updated guides (flow/eco_route.tcl), then extraction
 # and timing (flow/eco_timing.tcl).
+# The compact's route script ends with status 3 when a route loses the pin
+# access of an untouched net, having named the net in eco_access_nets.txt;
+# the route then starts again in a new session that releases the nets named
+# so far (ECO_ROUTE_ACCESS), up to three sessions. eco_route.log is the last
+# session's log and eco_route_N.log each session's.
+ECO_ROUTE_SESSIONS := 1 2 3
+
 $(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/stamps/eco_repair.sha256
 	$(call FLOW_OPENROAD,eco)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
-	$(call FLOW_OPENROAD,eco_route)
+	@rm -f $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_BUILD)/eco_route_*.log; \
+	for session in $(ECO_ROUTE_SESSIONS); do \
+	  status=0; \
+	  ECO_ROUTE_ACCESS="$$(cat $(FLOW_BUILD)/eco_access_nets.txt 2>/dev/null)" \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  $(ROUTE_LOCK) env time -f "eco_route: %e s, peak %M kB" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(call stage_script,eco_route) \
+	  > $(FLOW_BUILD)/eco_route.log 2>&1 || status=$$?; \
+	  cp $(FLOW_BUILD)/eco_route.log $(FLOW_BUILD)/eco_route_$$session.log; \
+	  if [ $$status = 3 ] && [ $$session != $(lastword $(ECO_ROUTE_SESSIONS)) ]; then \
+	    grep "lost pin access" $(FLOW_BUILD)/eco_route.log; continue; \
+	  elif [ $$status != 0 ]; then \
+	    tail -30 $(FLOW_BUILD)/eco_route.log; exit 1; \
+	  fi; \
+	  tail -1 $(FLOW_BUILD)/eco_route.log; break; \
+	done
 	$(call FLOW_OPENROAD,eco_timing)
 
 # LAYOUT PICTURE

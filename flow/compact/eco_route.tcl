@@ -107,33 +107,10 @@ proc trunk_jogs {} {
   return $jogged
 }
 
-# A jogged net loses its wire, and its guides below M6 beyond 10 um of a pin,
-# and is routed with the ECO's nets. The route gives it the same jog, which
-# the mend below draws on M7; with the jogged nets kept as they were, this
-# layout's ECO route lost the pin access of an untouched net and stopped at
-# 102 markers in each round (runs/r13_compact_signoff.rst).
 set jogged [trunk_jogs]
-puts "Trunk nets with wire below M6 beyond 10 um of a pin: [llength $jogged]"
-set trunk_released {}
+puts "Trunk nets with wire below M6 beyond 10 um of a pin after the routing stage: [llength $jogged]"
 foreach entry $jogged {
-  lassign $entry net strays
-  set boxes [pin_boxes $net]
-  set dropped 0
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > 5} {
-      continue
-    }
-    set box [$guide getBox]
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {[pin_distance $centre_x $centre_y $boxes] > $trunk_reach} {
-      odb::dbGuide_destroy $guide
-      incr dropped
-    }
-  }
-  odb::dbWire_destroy [$net getWire]
-  lappend trunk_released [$net getName]
-  puts "  [$net getName]: $strays wires and vias, $dropped guides below M6 dropped, released"
+  puts "  [[lindex $entry 0] getName]: [lindex $entry 1] wires and vias"
 }
 
 proc read_violations {file} {
@@ -204,7 +181,23 @@ foreach violation [read_violations $reports/route_drc.rpt] {
   }
 }
 puts "Nets released for the routing stage's violations: $carried"
-lappend released {*}$trunk_released
+# Nets that lost their pin access in an earlier session of this stage
+# (ECO_ROUTE_ACCESS, one name a line, from make) lose their wires too.
+set access_nets {}
+if {[info exists ::env(ECO_ROUTE_ACCESS)]} {
+  foreach name [split [string trim $::env(ECO_ROUTE_ACCESS)] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "No net $name, named for lost pin access"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend released $name
+    lappend access_nets $name
+  }
+}
+puts "Nets released for lost pin access in an earlier session: [llength $access_nets] $access_nets"
 puts "Nets without wires before routing: [llength [unrouted_nets]]"
 
 # CELLS THAT THE REPAIR PLACED
@@ -259,8 +252,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   file delete $file
   set started [clock seconds]
   # An untouched net next to a new cell can lose its pin access (DRT-1231).
-  # That net is released and the round starts again.
-  while {[catch {tee -variable route_log [list detailed_route -output_drc $file -verbose 1]} message]} {
+  # A second route in the same session then ends each round with the same
+  # markers, so the net is named in eco_access_nets.txt and the stage ends
+  # with status 3, which make takes to start it again in a new session.
+  if {[catch {tee -variable route_log [list detailed_route -output_drc $file -verbose 1]} message]} {
     if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
       error $message
     }
@@ -268,9 +263,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[$net getWire] eq "NULL"} {
       error "$message, on a net without wires"
     }
-    puts "Round $round: [$net getName] lost pin access at $inst_name/$pin_name and is released"
-    odb::dbWire_destroy [$net getWire]
-    lappend released [$net getName]
+    set list [open $eco_build/eco_access_nets.txt w]
+    puts $list [join [concat $access_nets [list [$net getName]]] \n]
+    close $list
+    puts "Round $round: [$net getName] lost pin access at $inst_name/$pin_name, the stage starts again with it released"
+    exit 3
   }
   set violations [read_violations $file]
   set own {}
