@@ -177,6 +177,17 @@ Each run that decided something has a record below. Figures are at the slow corn
      - as R6; 1.1: 73,397 + 17
      - 85,747
 
+   * - R13
+     - e73eb79 (from an empty folder through the ECO repair), e8e9e67 and f5d7726 (ECO route), then this commit's session restart by hand
+     - compact: flow to the ECO repair; the trunk jog mend tried on the routed database (rule report trunk item passes); three ECO routes that lost net9739's pin access and ended rounds at 102 markers when routed again in one session; a new session with net9739 released (by hand) routed clean in one round and mended both jogs; the rule report passes on that database; fill, views, sign-off and own checks not reached
+     - +6.2 after the ECO (flow)
+     - 0
+     - +12.4 SS, +11.0 FF after the ECO (flow)
+     - 0
+     - 0 router violations after the routing stage; ECO route: 102 markers in each round of one session; 0 in the new session's first round (2,161 s, 31.4 GB)
+     - 452 cells added by the ECO repair
+     - 72,737
+
    * - T4
      - a3f5568 (``paired``, ``middle``), 3df7a9b (``channels``)
      - compact floorplan trial: placement and placed global route of three variants
@@ -194,6 +205,7 @@ CI: ``.ci/run`` on a clean clone of commit 0ee1c08, with ../shared beside it and
 
 Records:
 
+- r13_compact_signoff.rst: the compact from an empty folder at e73eb79, the trunk jog mend and its tries, the ECO route's lost pin access and the new-session restart; not run to fill, views, sign-off or own checks
 - r12_answer_gate.rst: the answer gate of release 1.1 as an ECO on the 1.0 database, the first route's repeated short and its fix, the via-resistance finding, 1.0 rebuilt with R9's views, and the sign-off of the 1.1 layout
 - r12_lmla_manifest.txt, r12_eco1_manifest.txt, r9_lmla_manifest.txt, r9_eco1_manifest.txt, r11_compact_manifest.txt: size and SHA-256 of the hand-off views (scripts/views_manifest) of 1.0 and 1.1 from R12, of 1.0 and of 1.1 without the answer gate from R9, and of the compact from R11, for comparison with the next rebuild (scripts/compare_views compares the files themselves)
 - r11_compact_release.rst: the compact built from an empty folder with the fixes of R10's misses, its record and release runs and own checks; the trunk jog that remains; r11_compact.png is its routed density picture

@@ -10,18 +10,20 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off (below). Release 1.1 is the layout of run R12, whose bridge loads its answer registers only with a real answer (the answer gate). Release 1.2, the compact derivative `lmla_compact`, is not signed off: one `make signoff` of it from an empty folder (run R11, runs/r11_compact_release.rst) gave SIGNOFF PASS in its record run and its release run (29 passed, commit 685951f), and every own check passed but the rule report, which finds an M5 jog on two clock trunk nets. The compact's sources are the 1.1 sources and carry the answer-register mend, but its R11 layout was built before the mend and does not have it.
+Release 1.0 and release 1.1 are signed off (below). Release 1.1 is the layout of run R12, whose bridge loads its answer registers only with a real answer (the answer gate). Release 1.2, the compact derivative `lmla_compact`, is not signed off, and `make signoff` with it in `LAYOUTS` (the default) has not been seen to pass. One `make signoff` of it from an empty folder (run R11, runs/r11_compact_release.rst) gave SIGNOFF PASS in its record run and its release run (29 passed, commit 685951f), and every own check passed but the rule report, which found an M5 jog on two clock trunk nets; a clean checkout of e73eb79 fails the same way. The compact's ECO route now draws such jogs again on M7 after its route (review row K15), and on run R13's routed database the rule report's trunk and reserved-track items then pass (runs/r13_compact_signoff.rst). R13's ECO route, in a second session (run by hand, as make now runs it) after the first lost a pin's access, routed clean and mended both jogs, and the rule report passes on that database before fill; fill, views, sign-off and the own checks of that layout were not reached within the session. The compact's sources are the 1.1 sources and carry the answer-register mend, but its R11 layout was built before the mend and does not have it.
 
 These layouts keep the answer-register fault (doc/design_review.rst, E16): every 1.0 layout, whose RTL is frozen; release 1.1 as first laid out at commit 24c9dc1 (runs R8 and R9); and the compact's R11 layout. In them a core reset across a core-domain AHB access can end a read OKAY with data 0 or a refused access OKAY, and it can leave `ahb_hreadyout` low until `ahb_hresetn` or give a one-cycle ERROR (doc/interface.rst, Registers).
 
 Open and weak points:
 
-- Release 1.2 is not signed off. On R11 the rule report fails its trunk item: the detailed route leaves two core_clk trunk nets with a jog of one M6 track on M5, 0.4 um of wire and 4 vias more than 10 um from a pin, and the requirements allow none. The compact's ECO route releases such nets and routes them again, and in three rounds the router made the same jog each time. A fix the router cannot undo (a scripted edit of the jog onto M7, or new guides) needs a new layout run.
+- Release 1.2 is not signed off, and no compact layout with the M7 mend has been through fill, views, sign-off and the own checks. The mend was tried on R13's routed database (both jogs on the first track, no router marker added, rule report trunk item passing) and in R13's ECO route (both jogs, 0 trunk nets left with wire below M6, rule report passing before fill). Its check was seen to refuse two bad tracks (V6 cut spacing to VDD, a reserved-track obstruction). The mended trunk nets keep their double-spacing rule in the database, but the new M7 and M6 pieces were judged without it.
+- The compact's ECO route on this machine lost the pin access of an untouched net (DRT-1231, net9739) in its first round, at e73eb79 as at the mend's commit. Routed again in the same session, as the stage then did, it ended each round with the same 102 markers, so the stage would fail. The route now ends its session with status 3 and make starts it again in a new session with the net released (flow/flow.mk, `ECO_ROUTE_SESSIONS`); the exit-and-restart path itself was tried only with a stand-in for OpenROAD, and the new session on R13 by hand (runs/r13_compact_signoff.rst).
+- The router's checker keeps, within one OpenROAD session, the design that it read at its first call: a wire edit after that call was not seen (R13). flow/final.tcl checks the die before and after fill in one session, so its finding that fill added no marker may not see the fill; whether the checker sees added cells was not shown either way. Sign-off's routing and DRC checks judge the GDS on their own.
 - R11 is one run from an empty folder, but its ECO scripts were committed while its route waited for the lock (before those stages ran), and its ECO repair ran a second time with the same result (runs/r11_compact_release.rst).
 - 1.0 was rebuilt from an empty folder in R12 with R5's flow figures; its LEF, Liberty models, netlist and SDCs have the SHA-256 of R9's (runs/r9_lmla_manifest.txt), its SPEF differs only in its date line, every 1.0 own check passed, and its release run passed with R6's figures (29 passed).
 - Every database holds the platform's via resistances from synthesis on, so the SPEF, Liberty models and port-skew figures of every release include them. flow/final.tcl sets them again before its extraction and stops if it finds none.
 - R12 is not one `make signoff` invocation: in one session from an empty folder, `make eco1` built 1.0 and the 1.1 layout, and the views, both sign-off runs, the own checks and the manifests ran as their own make targets and commands. The 1.1 ECO route ran twice, because its first try repeated one short (runs/r12_answer_gate.rst). The manifests are committed as runs/r12_lmla_manifest.txt and runs/r12_eco1_manifest.txt.
-- The compact's rerouted trunk nets and every net of its ECO route are routed without the clock double-spacing rule.
+- Every net of the compact's ECO route is routed without the clock double-spacing rule, and R11's rerouted trunk nets were too.
 - The DRC deck samples windows: 328 of the 920 windows of the 1.0 layout have been judged, all clean, the 1.1 layout's default 184, and 214 of the compact's 777 (main run and one further draw; two more draws were not run for lack of time).
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
 - Hold at FF is +5.3 ps in 1.0, +5.5 ps in 1.1 and +11.3 ps in the compact, so small changes near those paths need a new check.
