@@ -79,6 +79,11 @@ Tried on the routing stage's database before the commit (a copy of the stage's p
 - both jogs took the first track (x 62.800 and 59.216 um), with 0 markers in each box before and after, in 23 s; the rule report on that database then passed its trunk item (0.0 um and 0 vias on 0 of 155 nets) and its reserved-track item;
 - with two bad tracks forced first for net10723, the check refused x 64.144 um (6 markers, ``Lef58CutSpacingTable | net:net10723 net:VDD`` on V6) and x 62.736 um, a reserved track (1 marker, ``Short | obstruction`` on M7), and took x 62.800 um at the third trial.
 
+Repeated code
+-------------
+
+``duplicates --change --base e73eb79`` finds two places. The mend's marker reader in flow/compact/eco_route.tcl repeats the one in flow/final.tcl (lines 38 to 59), which is an input of 1.0's and 1.1's final stages, so sharing it would build those layouts again; the compact's script keeps its own copy rather than its looser route-report reader, since an unread line must stop the check. The via and terminal cases of the wire writer have the same shape (two branches of one switch).
+
 What was not run
 ----------------
 
