@@ -87,6 +87,8 @@ Repeated code
 What was not run
 ----------------
 
+- flow/final.tcl was started on the mended ECO database (``make`` rebuilt nothing before it) and stopped unfinished after its router check before fill (723 markers, 784 s), when the session's time ran out.
+
 - Fill, the GDS, the views, ``signoff run signoff/lmla_compact.toml``, the compact's own checks and the manifest: R13 did not reach them within its session. So no compact layout with the mend has a sign-off verdict, and ``make signoff`` with ``lmla_compact`` in ``LAYOUTS`` has not been seen to pass.
 - The ECO route's restart in a new session ran by hand, not from make; make's loop ran only with a stand-in for OpenROAD.
 - 1.0 and 1.1 were not built in this session. Their last builds from an empty folder are R12's.
