@@ -376,7 +376,7 @@ Compact derivative (release 1.2)
      - Found by the rule report on the second compact layout, not in review: the detailed route left two core_clk trunk nets with an M5 jog of one M6 track, outside their guides, which the requirements' trunk rule does not allow.
      - moderate
      - After its route, the compact's ECO route draws each such jog again on M7 (flow/compact/eco_route.tcl): the M5 wire and its V5 vias go, and the two M6 ends are joined on the nearest unreserved M7 track with a VIA67 at each end. The router's checker judges a box around each jog before and after, each time in an OpenROAD session of its own, since in one session it keeps the design as first read; a jog whose box gains a marker takes the next track. The jogged and mended trunk nets keep the tree's double-spacing rule in the database, but the checker judged them without it, as the ECO route routes every net.
-     - rule report of lmla_compact: the trunk item failed on R10 and R11; on R13's routed database with the jogs mended it passes, and the mend's check refused two bad tracks forced on it (runs/r13_compact_signoff.rst). No final compact layout with the mend has been judged yet.
+     - rule report of lmla_compact: passes on the final databases of R14 and R15 (0.0 um of M1-M5 wire and 0 vias beyond 10 um of a pin on 0 of 155 trunk nets; runs/r14_compact_signoff.rst); the mend's check refused two bad tracks forced on it (runs/r13_compact_signoff.rst)
    * - K16
      - Found by the four-state reset simulation of the second compact layout, not in review: synthesis gave lane 1's reorder register head_q[0] the next state (Q | a) & (b1 & b2 | ~Q), which is 0 in reset for either value of Q but unknown in simulation while Q is unknown, so res1_valid stayed unknown after reset.
      - moderate

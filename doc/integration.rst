@@ -305,7 +305,7 @@ The search core's 656 lane wires therefore end on a 0.528 um pitch. The south en
 How the compact's views differ
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact's views of run R11 (runs/r11_compact_release.rst) were compared with 1.1's views of the same session's rebuild (runs/r9_rebuild.rst). The Liberty models were compared arc by arc with scripts/compare_liberty, which gives the largest change of any table entry. The compact's current layout is that of run R13 (runs/r13_compact_signoff.rst), a new synthesis of the 1.1 sources with the answer gate; its views were not compared with 1.1's, so the figures below are R11's.
+The compact's views of run R11 (runs/r11_compact_release.rst) were compared with 1.1's views of the same session's rebuild (runs/r9_rebuild.rst). The Liberty models were compared arc by arc with scripts/compare_liberty, which gives the largest change of any table entry. The compact's current layouts are those of runs R14 and R15 (runs/r14_compact_signoff.rst), a new synthesis of the 1.1 sources with the answer gate; their views were not compared with 1.1's, so the figures below are R11's.
 
 - lmla.lef: a new ``SIZE`` (203.202 x 363.960 um) and every pin at its new position (the table above, identical to R10's), with the obstructions of the new macro placement. The pin names, directions, layers and order are 1.1's, whose LEF is 1.0's file byte for byte.
 - lmla_func.sdc and lmla_shift.sdc are 1.1's (and 1.0's) files, byte for byte.

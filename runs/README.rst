@@ -188,6 +188,28 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 452 cells added by the ECO repair
      - 72,737
 
+   * - R14
+     - e9dcd1c, on R13's build (the stamps through the ECO route matched)
+     - compact: fill, GDS, views, SIGNOFF PASS (29 passed, ``record`` within R11's tolerances), every own check passed (rule report: 0 trunk nets with wire below M6 beyond 10 um of a pin), manifest; ``make signoff LAYOUTS=lmla_compact`` exit 0 in 1 h 9 min
+     - +17.3 (sign-off)
+     - 0
+     - +12.4 SS, +10.6 TT, +11.0 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck 0 in 156 of 777 windows; LVS passed
+     - 74,976 placed
+     - 72,737
+
+   * - R15
+     - e9dcd1c, clean clone, empty build folder
+     - compact: ``make signoff LAYOUTS=lmla_compact`` exit 0 in 3 h 54 min; ECO route session 1 lost net9771's pin access (status 3), session 2 clean in one round with both trunk jogs on M7; SIGNOFF PASS (29 passed, ``record`` within R11's tolerances); every own check passed; manifest
+     - +2.3 (sign-off)
+     - 0
+     - +11.9 SS, +11.3 TT, +10.7 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck 0 in 156 of 777 windows; LVS passed
+     - 74,972 placed
+     - 72,737
+
    * - T4
      - a3f5568 (``paired``, ``middle``), 3df7a9b (``channels``)
      - compact floorplan trial: placement and placed global route of three variants
@@ -201,10 +223,11 @@ Each run that decided something has a record below. Figures are at the slow corn
 
 runs/signoff.csv holds the main figures of the last record run of each configuration. ``signoff run signoff/lmla.toml --record`` writes the lmla rows (R6's record run; R8's record run wrote the same figures), ``signoff run signoff/lmla_eco1.toml --record`` the lmla_eco1 rows (R12, the layout with the answer gate), and ``signoff run signoff/lmla_compact.toml --record`` the lmla_compact rows (R11, commit 685951f). The check ``record`` compares them in later runs and in the release runs.
 
-CI: ``.ci/run`` on a clean clone of commit 1a1b35f, with ../shared beside it and an empty HOME, passed in 1,219 s, beside the compact's fill stage of R13 (which was stopped unfinished when the session's time ran out). ``.ci/run`` on a clean clone of commit 0ee1c08, with ../shared beside it and an empty HOME, passed in 1,051 s, beside 1.1's release run. The clone of 68b3504 passed in 762 s beside 1.0's flow from synthesis to detailed route.
+CI: ``.ci/run`` on a clean clone of commit e9dcd1c, with ../shared beside it and an empty HOME, passed in 1,226 s, beside R15's detailed route. ``.ci/run`` on a clean clone of commit 1a1b35f, with ../shared beside it and an empty HOME, passed in 1,219 s, beside the compact's fill stage of R13 (which was stopped unfinished when the session's time ran out). ``.ci/run`` on a clean clone of commit 0ee1c08, with ../shared beside it and an empty HOME, passed in 1,051 s, beside 1.1's release run. The clone of 68b3504 passed in 762 s beside 1.0's flow from synthesis to detailed route.
 
 Records:
 
+- r14_compact_signoff.rst: the compact's ``make signoff`` from an empty folder in a clean clone (R15) and on R13's build (R14), both passing sign-off and every own check; r15_compact_manifest.txt and r14_compact_manifest.txt are their manifests, r15_compact.png R15's routed density picture
 - r13_compact_signoff.rst: the compact from an empty folder at e73eb79, the trunk jog mend and its tries, the ECO route's lost pin access and the new-session restart; not run to fill, views, sign-off or own checks
 - r12_answer_gate.rst: the answer gate of release 1.1 as an ECO on the 1.0 database, the first route's repeated short and its fix, the via-resistance finding, 1.0 rebuilt with R9's views, and the sign-off of the 1.1 layout
 - r12_lmla_manifest.txt, r12_eco1_manifest.txt, r9_lmla_manifest.txt, r9_eco1_manifest.txt, r11_compact_manifest.txt: size and SHA-256 of the hand-off views (scripts/views_manifest) of 1.0 and 1.1 from R12, of 1.0 and of 1.1 without the answer gate from R9, and of the compact from R11, for comparison with the next rebuild (scripts/compare_views compares the files themselves)

@@ -10,25 +10,26 @@ The specification is in doc/: plan.rst (architecture, floorplan, clocking, budge
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off (below). Release 1.1 is the layout of run R12, whose bridge loads its answer registers only with a real answer (the answer gate). Release 1.2, the compact derivative `lmla_compact`, is not signed off, and `make signoff` with it in `LAYOUTS` (the default) has not been seen to pass. One `make signoff` of it from an empty folder (run R11, runs/r11_compact_release.rst) gave SIGNOFF PASS in its record run and its release run (29 passed, commit 685951f), and every own check passed but the rule report, which found an M5 jog on two clock trunk nets; a clean checkout of e73eb79 fails the same way. The compact's ECO route now draws such jogs again on M7 after its route (review row K15), and on run R13's routed database the rule report's trunk and reserved-track items then pass (runs/r13_compact_signoff.rst). R13's ECO route, in a second session (run by hand, as make now runs it) after the first lost a pin's access, routed clean and mended both jogs, and the rule report passes on that database before fill; fill, views, sign-off and the own checks of that layout were not reached within the session. The compact's sources are the 1.1 sources and carry the answer-register mend, but its R11 layout was built before the mend and does not have it.
+Release 1.0 and release 1.1 are signed off (below). Release 1.1 is the layout of run R12, whose bridge loads its answer registers only with a real answer (the answer gate). Release 1.2, the compact derivative `lmla_compact`, passes `make signoff LAYOUTS=lmla_compact` at commit e9dcd1c: from an empty build folder in a clean clone (run R15, 3 h 54 min) and on the build folder of run R13 (run R14), each with SIGNOFF PASS (29 passed) and every own check, the rule report among them, passed (runs/r14_compact_signoff.rst). No release run (`SIGNOFF_FLAGS=--release`) has been made of this layout, so release 1.2 is not declared signed off. The compact's current layout is a synthesis of the 1.1 sources and carries the answer gate.
 
-These layouts keep the answer-register fault (doc/design_review.rst, E16): every 1.0 layout, whose RTL is frozen; release 1.1 as first laid out at commit 24c9dc1 (runs R8 and R9); and the compact's R11 layout. In them a core reset across a core-domain AHB access can end a read OKAY with data 0 or a refused access OKAY, and it can leave `ahb_hreadyout` low until `ahb_hresetn` or give a one-cycle ERROR (doc/interface.rst, Registers).
+These layouts keep the answer-register fault (doc/design_review.rst, E16): every 1.0 layout, whose RTL is frozen; release 1.1 as first laid out at commit 24c9dc1 (runs R8 and R9); and the compact's R10 and R11 layouts. In them a core reset across a core-domain AHB access can end a read OKAY with data 0 or a refused access OKAY, and it can leave `ahb_hreadyout` low until `ahb_hresetn` or give a one-cycle ERROR (doc/interface.rst, Registers).
 
 Open and weak points:
 
-- Release 1.2 is not signed off, and no compact layout with the M7 mend has been through fill, views, sign-off and the own checks. The mend was tried on R13's routed database (both jogs on the first track, no router marker added, rule report trunk item passing) and in R13's ECO route (both jogs, 0 trunk nets left with wire below M6, rule report passing before fill). Its check was seen to refuse two bad tracks (V6 cut spacing to VDD, a reserved-track obstruction). The mended trunk nets keep their double-spacing rule in the database, but the new M7 and M6 pieces were judged without it.
-- The compact's ECO route on this machine lost the pin access of an untouched net (DRT-1231, net9739) in its first round, at e73eb79 as at the mend's commit. Routed again in the same session, as the stage then did, it ended each round with the same 102 markers, so the stage would fail. The route now ends its session with status 3 and make starts it again in a new session with the net released (flow/flow.mk, `ECO_ROUTE_SESSIONS`); the exit-and-restart path itself was tried only with a stand-in for OpenROAD, and the new session on R13 by hand (runs/r13_compact_signoff.rst).
+- The compact's ECO route draws each M5 jog that the detailed route leaves on a core_clk trunk net again on M7 (review row K15). The mended trunk nets keep their double-spacing rule in the database, but the new M7 and M6 pieces were judged by the router's checker without it.
+- On this machine the compact's ECO route loses the pin access of an untouched net (DRT-1231) in its first session, and a second route in the same session ended each round with the same markers. The route then ends with status 3 and make starts it again in a new session with that net released, up to three sessions (flow/flow.mk, `ECO_ROUTE_SESSIONS`). In R15 the first session lost net9771's access and the second routed clean in one round; R13's first session lost net9739's.
+- The compact's setup slack at SS is +2.3 ps in R15 and +17.3 ps in R14, from the same placement and clock tree: the two detailed routes differ from their first iteration, though both ran at 8 threads (runs/r14_compact_signoff.rst). A clean build may land anywhere near that range, so the margin is thin. Whether the router repeats itself from identical inputs was not tested.
+- At e9dcd1c, `make signoff` was run with `LAYOUTS=lmla_compact` only. 1.0 and 1.1 were last built from an empty folder in R12. Since e73eb79 no source or stage script of theirs has changed, but flow/flow.mk's ECO route recipe, now a loop of up to three sessions, serves them too and has not run for them (flow/eco_route.tcl never ends with status 3, so it runs one session).
 - The router's checker keeps, within one OpenROAD session, the design that it read at its first call: a wire edit after that call was not seen (R13). flow/final.tcl checks the die before and after fill in one session, so its finding that fill added no marker may not see the fill; whether the checker sees added cells was not shown either way. Sign-off's routing and DRC checks judge the GDS on their own.
-- R11 is one run from an empty folder, but its ECO scripts were committed while its route waited for the lock (before those stages ran), and its ECO repair ran a second time with the same result (runs/r11_compact_release.rst).
 - 1.0 was rebuilt from an empty folder in R12 with R5's flow figures; its LEF, Liberty models, netlist and SDCs have the SHA-256 of R9's (runs/r9_lmla_manifest.txt), its SPEF differs only in its date line, every 1.0 own check passed, and its release run passed with R6's figures (29 passed).
 - Every database holds the platform's via resistances from synthesis on, so the SPEF, Liberty models and port-skew figures of every release include them. flow/final.tcl sets them again before its extraction and stops if it finds none.
 - R12 is not one `make signoff` invocation: in one session from an empty folder, `make eco1` built 1.0 and the 1.1 layout, and the views, both sign-off runs, the own checks and the manifests ran as their own make targets and commands. The 1.1 ECO route ran twice, because its first try repeated one short (runs/r12_answer_gate.rst). The manifests are committed as runs/r12_lmla_manifest.txt and runs/r12_eco1_manifest.txt.
-- Every net of the compact's ECO route is routed without the clock double-spacing rule, and R11's rerouted trunk nets were too.
-- The DRC deck samples windows: 328 of the 920 windows of the 1.0 layout have been judged, all clean, the 1.1 layout's default 184, and 214 of the compact's 777 (main run and one further draw; two more draws were not run for lack of time).
+- Every net of the compact's ECO route is routed without the clock double-spacing rule.
+- The DRC deck samples windows: 328 of the 920 windows of the 1.0 layout have been judged, all clean, the 1.1 layout's default 184, and the default 156 of the compact's 777 in each of R14 and R15 (no further draw).
 - Every SRAM timing, power and IR figure is an estimate, because the fakerams have typical Liberty views only.
-- Hold at FF is +5.3 ps in 1.0, +5.5 ps in 1.1 and +11.3 ps in the compact, so small changes near those paths need a new check.
+- Hold at FF is +5.3 ps in 1.0, +5.5 ps in 1.1 and +10.7 ps in the compact (R15; R14's least hold is +10.6 ps, at TT), so small changes near those paths need a new check.
 - The prover decides mutant 24 (crossbar priority compare) within its CPU limit in some runs and not in others.
-- The locked limits give 96,000 planned cells for `lmla`, `lmla_eco1` and `lmla_compact`, twice the requirements' estimate of about 48,000. The size check passes on either figure (57,692 cells without buffers and ties in 1.0, 57,627 in the compact).
+- The locked limits give 96,000 planned cells for `lmla`, `lmla_eco1` and `lmla_compact`, twice the requirements' estimate of about 48,000. The size check passes on either figure (57,692 cells without buffers and ties in 1.0, 56,878 in the compact's R14 and R15 layouts).
 - Release 1.1's patch script names its edit points from this build of the 1.0 database and checks each against its cell, so a 1.0 database built differently stops it.
 
 ## Release 1.0
@@ -62,24 +63,24 @@ Release 1.1 refuses writes to `BEAM_MAX`, `MAX_ACTIVE` and `BIN_SHIFT` with ERRO
 
 `lmla_compact` is a second implementation of the 1.1 sources in a die of at most 74,010 um2, 85% of 1.0's, with every other target of `lmla` (doc/plan.rst, Compact derivative). The outline is derived from the cap and rounded down: a core of 201.042 x 361.800 um and a die of 203.202 x 363.960 um (73,957 um2) at 1:1.80. The floorplan is the ``middle`` variant of trial T4: one street at mid height, where the banks' read data arrives, with the rows of lanes 0 and 1, and of lanes 2 and 3, 0.96 um apart above and below it. The pins keep their edges and order at a west pitch of 0.528 um (doc/integration.rst gives the positions and how the views differ). `make signoff LAYOUTS=lmla_compact` builds it in build/compact and signs it off with `signoff/lmla_compact.toml`, which includes the locked limits and carries lmla_eco1's modes, port budgets, scan, allowances and crossings without `[frozen]`. Its own stage scripts are in flow/compact/: the floorplan, a clock-tree step for register clock pins far from their buffer, a rewrite of one reset term that four-state simulation cannot resolve, and an ECO route of the changed nets only.
 
-Measured on run R11, one `make signoff` from an empty folder (runs/r11_compact_release.rst):
+Measured on run R15, `make signoff LAYOUTS=lmla_compact` at commit e9dcd1c from an empty folder, with run R14's figures (the same command on R13's build, whose detailed route differs) where they differ (runs/r14_compact_signoff.rst):
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| die area | at most 74,010 um2 | 73,957 um2 (203.202 x 363.960 um, 1:1.80), 61.3% utilized at the floorplan | sign-off goals and floorplan check, R11, e256020 |
-| setup at SS (estimate: typical SRAM views) | 1.176 ns, 35 ps uncertainty | +10.3 ps (TT +221.5, FF +312.7) | sign-off, R11, e256020 |
-| hold at SS / TT / FF | 10 ps uncertainty | +13.1 / +12.1 / +11.3 ps, both modes | sign-off, R11, e256020 |
-| clock-pin slew at TT | at most 60 ps | 36.8 ps | sign-off, R11, e256020 |
-| function on the 1.1 sources | bench, coverage, mutants | sustained 2.854 to 2.882, peak 4.000, latency 10; 99.4% lines, 98.6% branches; 100% and 85.0% of mutants | sign-off, R11, e256020 |
-| layout | routing, DRC deck, LVS, IR 3% | 0 router violations; DRC 0 markers in 156 of 777 windows; with one further draw (`make compact-drc-draws DRC_SEEDS=1`) 214 of 777 windows judged, all clean; LVS passes; IR 0.74% | sign-off, R11, e256020 |
-| sign-off of lmla_compact | SIGNOFF PASS | record run: 28 passed; release run: 29 passed, figures equal to the record's | R11, e256020 (record 685951f) |
-| own checks | pass | floorplan, final check (SLVT 7.4%), port skew at SS, TT and FF, views, four-state reset, scan flush pass; rule report fails on 0.4 um of M5 on two trunk nets | R11, e256020 |
-| time and memory | one clean run within about six hours | 3 h 27 min, largest process 31.7 GB | R11, e256020 |
-| size | at most 96,000 planned cells (the locked limit, twice the requirements' 48,000) | 62,285 synthesized, 75,171 placed | sign-off size, R11, e256020 |
+| die area | at most 74,010 um2 | 73,957 um2 (203.202 x 363.960 um, 1:1.80), 61.24% utilized at the floorplan | sign-off goals and floorplan check, R15, e9dcd1c |
+| setup at SS (estimate: typical SRAM views) | 1.176 ns, 35 ps uncertainty | +2.3 ps (TT +210.1, FF +310.5); R14 +17.3 ps | sign-off, R15 and R14, e9dcd1c |
+| hold at SS / TT / FF | 10 ps uncertainty | +11.9 / +11.3 / +10.7 ps, both modes; R14 +12.4 / +10.6 / +11.0 ps | sign-off, R15 and R14, e9dcd1c |
+| clock-pin slew at TT | at most 60 ps | 43.5 ps; R14 44.0 ps | sign-off, R15 and R14, e9dcd1c |
+| function on the 1.1 sources | bench, coverage, mutants | sustained 2.854 to 2.882, peak 4, latency 10; 99.4% lines, 98.6% branches; 96.7% of mutants (survivor 24) and 85.0% of the control draw (survivors 96, 106, 107) | sign-off, R15, e9dcd1c |
+| layout | routing, DRC deck, LVS, IR 3% | 0 router violations, shorts and opens; DRC 0 markers in 156 of 777 windows; LVS passes; IR 0.84% (VDD), 0.72% (VSS) | sign-off, R15 and R14, e9dcd1c |
+| sign-off of lmla_compact | SIGNOFF PASS | 29 passed, `record` within tolerance of R11's record (runs/signoff.csv); no release run | R15 and R14, e9dcd1c |
+| own checks | pass | floorplan, rule report (trunk wire 0.0 um on 0 of 155 trunk nets), final check (SLVT 7.6%), port skew at SS, TT and FF, views, four-state reset, scan flush | R15 and R14, e9dcd1c |
+| time and memory | one clean run within about six hours | 3 h 54 min from an empty folder, largest process 32.1 GB | R15, e9dcd1c |
+| size | at most 96,000 planned cells (the locked limit, twice the requirements' 48,000) | 61,516 synthesized; 56,878 without buffers and ties; 74,972 standard cells placed | sign-off size and final check, R15, e9dcd1c |
 
-![Routed compact, run R11](runs/r11_compact.png)
+![Routed compact, run R15](runs/r15_compact.png)
 
-The picture is R11's final database, drawn as R5's above: the lane column on the west, the range-minimum bands with the mid-height street, and the banks on the east.
+The picture is R15's final database, drawn as R5's above: the lane column on the west, the range-minimum bands with the mid-height street, and the banks on the east.
 
 ## RTL freeze
 
