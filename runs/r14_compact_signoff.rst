@@ -50,7 +50,7 @@ Own checks: rule report trunk-wire ``0.0 um of M1-M5 wire and 0 vias farther tha
 
 runs/r15_compact_manifest.txt is R15's manifest (scripts/views_manifest) and runs/r15_compact.png the routed density picture of its final database (flow/route_picture.py).
 
-R15's layout is not R13's. Synthesis, placement and the clock tree gave the same figures (the netlists differ only in the source paths of their attributes), but the detailed route's wire length differs from its first iteration on (585,951 against 585,923 um), the ECO repair added 449 cells against 452, and the first ECO session lost another net's pin access. Whether the detailed router repeats itself at 8 threads from identical inputs was not tested.
+R15's layout is not R13's. The synthesized netlists differ only in the source paths of their attributes, and placement, the clock tree and global routing logged the same wire-length figures and the same scan chains, but the detailed route's wire length differs from its first iteration on (585,951 against 585,923 um), the ECO repair added 449 cells against 452, and the first ECO session lost another net's pin access. Whether the detailed router repeats itself at 8 threads from identical inputs was not tested.
 
 R14
 ---
