@@ -223,7 +223,7 @@ Each run that decided something has a record below. Figures are at the slow corn
 
 runs/signoff.csv holds the main figures of the last record run of each configuration. ``signoff run signoff/lmla.toml --record`` writes the lmla rows (R6's record run; R8's record run wrote the same figures), ``signoff run signoff/lmla_eco1.toml --record`` the lmla_eco1 rows (R12, the layout with the answer gate), and ``signoff run signoff/lmla_compact.toml --record`` the lmla_compact rows (R11, commit 685951f). The check ``record`` compares them in later runs and in the release runs.
 
-CI: ``.ci/run`` on a clean clone of commit e9dcd1c, with ../shared beside it and an empty HOME, passed in 1,226 s, beside R15's detailed route. ``.ci/run`` on a clean clone of commit 1a1b35f, with ../shared beside it and an empty HOME, passed in 1,219 s, beside the compact's fill stage of R13 (which was stopped unfinished when the session's time ran out). ``.ci/run`` on a clean clone of commit 0ee1c08, with ../shared beside it and an empty HOME, passed in 1,051 s, beside 1.1's release run. The clone of 68b3504 passed in 762 s beside 1.0's flow from synthesis to detailed route.
+CI: ``.ci/run`` on a clean clone of commit c1b6f4d, with ../shared beside it and an empty HOME, passed in 1,162 s. The clone of e9dcd1c passed in 1,226 s, beside R15's detailed route. ``.ci/run`` on a clean clone of commit 1a1b35f, with ../shared beside it and an empty HOME, passed in 1,219 s, beside the compact's fill stage of R13 (which was stopped unfinished when the session's time ran out). ``.ci/run`` on a clean clone of commit 0ee1c08, with ../shared beside it and an empty HOME, passed in 1,051 s, beside 1.1's release run. The clone of 68b3504 passed in 762 s beside 1.0's flow from synthesis to detailed route.
 
 Records:
 
